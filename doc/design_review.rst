@@ -1,0 +1,160 @@
+Design review
+=============
+
+The specification was reviewed before design work by working concrete cases
+through it. Findings DR-1 to DR-10 come from the first reading and R2-1 to
+R2-4 from a second reading. Each fix is now part of the specification. The
+last column names the check that exercises the case. Bench runs are named by
+their ``+test`` plusarg, model checks by their script, and flow runs by the
+report they are read from. The results are kept in the run records, and no
+result had been recorded when this table was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 36 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - The kit's fakeram model ORs a write into the old word. G_01 holds
+       0x1000, a later beam writes 0x0800 and the bank keeps 0x1800. The
+       kit's 64x64 register file model is single-port with other pin names
+       and cannot be bound.
+     - serious
+     - The project models each of the three macros with a plain overwrite,
+       the LEF's pins and the read data registered as in the Liberty, and
+       sign-off simulates with these models.
+     - ``sram`` (a Gram word overwritten with a smaller value and read back,
+       register file read and write in one cycle)
+   * - DR-2
+     - At three lanes, ownership splits the eight banks 3+3+2, so two lanes
+       carry three banks (756 Gram updates) and a beam cannot finish in 715
+       cycles.
+     - serious
+     - At three lanes the lanes share all eight banks on a fixed slot
+       rotation over the crossbar (672 Gram updates a lane). The model
+       proves for three and four lanes that no bank is read twice, or read
+       and written, in one cycle.
+     - ``model/schedule.py`` at three and four lanes, ``workload``
+       (``beam_cycles``)
+   * - DR-3
+     - 64 beams with one dropped give rank 63. The last pivot is a few LSB
+       of either sign, the reciprocal square root saturates and the solution
+       is reported ready. With all beams dropped the banks still hold the
+       last sweep's L.
+     - serious
+     - A sweep clears the banks, the projection and the weight sum. A solve
+       with fewer than 64 kept beams is refused. A pivot under PIVOT_FLOOR
+       stops the solve with the column in SOLVE_INFO, and the solution is
+       marked invalid.
+     - ``solve_refusal`` (refused solve, rank-deficient codebook,
+       all-dropped sweep)
+   * - DR-4
+     - An all-zero dwell gives peak 0 and noise 0. The divider returns
+       0xFFFF, which passes any threshold, and the empty beam gets the
+       largest weight.
+     - serious
+     - Noise is the larger of the measured value and NOISE_FLOOR (at least
+       1). The keep decision compares peak power with threshold times noise
+       before dividing, and the quotient saturates at 0xFFFF.
+     - ``weights`` (all-zero dwell, peak over noise above 2^16)
+   * - DR-5
+     - After beam 0 both toggles are 1. ``smp_rst_n`` clears the request
+       toggle, the core sees a change and takes the held record as a new
+       beam, and each later beam uses the wrong codebook row.
+     - serious
+     - Records carry a sequence number, and a record of the current sweep
+       that is not the next expected ends the sweep with ``seq_error``. The
+       first toggle fix (loading each toggle from its synchronized partner)
+       was replaced by R2-1.
+     - ``resets``, ``reset_min`` (each domain reset alone in every cycle of
+       a record transfer, at the minimum length)
+   * - DR-6
+     - ``core_rst_n`` falls during beat 3 of a codebook write. After reset
+       the next payload beat is decoded as a header and can start a sweep.
+     - serious
+     - Each header carries the marker 0xBCC5, an opcode and a count. A
+       missing marker, an unknown opcode, or a ``tlast`` that disagrees with
+       the count gets one error response, nothing is applied, and beats are
+       dropped through ``tlast``.
+     - ``framing`` (reset in mid-packet, unknown opcode, short and long
+       packets), ``resets``
+   * - DR-7
+     - A trunk fed from the east pin to the west end of 340 um of core
+       domain needs about 190 ps to the far end and as much padding at the
+       near end. The 390 ps of unshared latency, spread 17.4% by the
+       derates, takes 68 ps of the 80 ps skew before any real skew.
+     - serious
+     - The trunk runs unbranched to the middle of the core domain and splits
+       both ways. Leaf trees have at most two levels, and unshared latency
+       is budgeted at 250 ps or less.
+     - Skew check on the routed layout at SS with derates
+   * - DR-8
+     - If the three codebook macros all face east, about 715 wires must
+       cross the 84 um columns on M6 alone, since M4 is blocked, M5 and M7
+       run north and south, and M8 and M9 carry power.
+     - minor
+     - Two codebook macros face a shared channel where their buses meet. M6
+       and the strips above and below the macros are the planned crossing
+       routes.
+     - Congestion report of the first global route
+   * - DR-9
+     - When both multipliers share one real operand, abs(L)^2 takes two
+       lane-cycles. That adds 2,016 lane-cycles, and the solve grows to about
+       24,400 cycles at four lanes.
+     - minor
+     - The lane has a squaring mode with independent operands, so a pivot
+       update takes one lane-cycle.
+     - ``model/schedule.py`` (factor and solve cycle count), ``workload``
+       (``solve_cycles``)
+   * - DR-10
+     - The core was sized on synthesized area. Scan, repair, hold buffers on
+       about 1,200 macro inputs and the clock tree add 8 to 24% of cell area,
+       and utilization ends at 56 to 60% instead of 53%.
+     - minor
+     - Utilization is defined on the final layout (cells, taps and macros
+       over the core), and the core is sized for routed area, about 39,800
+       um2.
+     - Utilization check on the routed layout
+   * - R2-1
+     - Both domains reset together with the request toggle at 1 and the
+       acknowledge at 0. Each loads the other's old value, so they are still
+       unequal and the core takes a false record. Further resets swap them
+       again, and the pair never reaches a known state.
+     - serious
+     - Toggles and synchronizers reset to 0. Either side's reset,
+       synchronized, resets both ends of every crossing, and records cross
+       only after both sides have been seen out of reset.
+     - ``resets``, ``reset_min`` (both resets together and each alone,
+       from a random start state)
+   * - R2-2
+     - After a solve the banks hold L and the projection memory holds g. A
+       second start solve still finds 64 kept beams, factors L as if it were
+       G, and reports a solution.
+     - serious
+     - ``data_valid`` is set when a sweep completes and cleared when a sweep
+       or a solve starts or a sweep is aborted. A start solve is refused
+       while it is clear.
+     - ``solve_refusal`` (second solve, solve after an aborted sweep)
+   * - R2-3
+     - A sweep is aborted while the correlator finishes dwell 0, and a new
+       sweep starts at once. The old record 0 arrives with the expected
+       number 0 and is taken as the new sweep's first beam.
+     - serious
+     - Every record carries the sweep identifier, and the core discards a
+       record of another identifier. A sample-domain reset during a sweep
+       ends the sweep with ``sweep_error`` and ``smp_reset_seen``.
+     - ``sweep_id``, ``resets``
+   * - R2-4
+     - A write of a whole 384-bit codebook word has six payload beats. To
+       apply nothing on a wrong ``tlast`` the receiver would have to hold all
+       six, nothing buffers them, and the first beats are written before the
+       length is known.
+     - serious
+     - A write packet carries one register or one 128-bit codebook part.
+       Its one or two payload beats are held in registers and applied only
+       when ``tlast`` arrives on the right beat.
+     - ``framing`` (short and long REG_WR and CB_WR)

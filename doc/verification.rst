@@ -1,0 +1,136 @@
+Verification
+============
+
+The top-level testbench ``fillet_bcc_tb`` drives the block only through its
+ports, as the radio unit would. It was written from Interface, Arithmetic and
+Reference model, and it does not look inside ``dut``. Every run is one
+``+test=NAME`` plusarg. The sign-off command adds ``+period_ns`` for the core
+clock, and the sample clock runs at 2.034 ns. A run passes when its last line
+is ``BENCH PASS``. Any mismatch prints a ``BENCH FAIL`` line, and a watchdog
+ends a run that hangs.
+
+Bench structure
+---------------
+
+The packet driver sends a request beat by beat and waits for
+``pkt_in_tready``. It can insert random idle cycles between beats. The output
+monitor drives ``pkt_out_tready``, either always high, at a random duty or
+held low. It collects the response beats and fails a run when a beat changes
+or is withdrawn while it is stalled. The response checker takes the next
+response and compares the marker, the echoed opcode, tag and address, the
+status, the count and ``tlast`` on each beat before it hands back the data.
+Register, codebook, memory and command tasks are built on these three.
+
+The sample driver builds each dwell from the five numbers a beam of Reference
+model, Sample recipe (target, lag, noise width, noise seed and gate row), with
+the same probe and noise generators in integer operations. Dwells follow each
+other without a gap, and ``smp_tuser`` marks the first beat of each. The
+bench computes the record of every dwell that it sends (correlation at eight
+lags, peak pick and weighting, Arithmetic, Correlator and Weighting) and
+expects that per-beam word from BEAM_RD. The bench compares these records
+with the model's ``record`` and ``beam`` vectors whenever it plays a model
+case, so its own record model is checked in every run that sends one.
+
+Gram, projection, solution and SOLVE_INFO words are compared with the model
+vectors of four cases: ``workload`` (96 beams), ``dynamic`` (72 beams, a
+dropped all-zero dwell and a saturated weight), ``rank`` (one codebook word
+for every beam) and ``refuse`` (61 kept beams).
+
+Checks made in every run
+------------------------
+
+These port checks run from the end of the first reset and are never switched
+off:
+
+- ``pkt_in_tready`` and ``pkt_out_tvalid`` are low from the fourth core edge
+  of a core reset, ``pkt_in_tready`` stays low for the first two edges after
+  release and is high by the fifth.
+- ``smp_tready`` is low from the fourth sample edge of a sample reset, and
+  low once a core reset has had four core and five sample cycles to reach the
+  crossing. It is low for the first two sample edges after a sample reset and
+  high once both domains have been out of reset for their synchronizer delays.
+- A stalled ``pkt_out`` beat holds its data and ``tlast``.
+- Every response has the fields and the beat count that its request calls
+  for.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - What it checks
+     - Rule or finding
+   * - ``workload``
+     - The ``workload`` case at the sample rate: 96 dwells back to back, then
+       STATUS, SWEEP_INFO, all 96 per-beam words, all 2,048 Gram words and
+       the 64 projection words. A solve follows. During the solve BEAM_RD and
+       CB_RD are served and GRAM_RD, SOL_RD, a register write and both starts
+       get BUSY. Then STATUS, SOLVE_INFO, all Gram words (L and the pivots)
+       and the 64 solution words. A second start solve is refused. The run
+       prints ``FIGURE beam_cycles`` and ``FIGURE solve_cycles`` from PERF and
+       fails above 536 and 28,000 cycles, or when PERF counts more solve
+       cycles than the bench saw.
+     - Arithmetic; Interface, Solve; DR-2, DR-9, R2-2
+   * - ``weights``
+     - The ``dynamic`` case with its solve. Four short sweeps that are aborted
+       after their records: THRESHOLD, NOISE_FLOOR and PROBE_SEED at 0 (each
+       acts as 1), THRESHOLD near the peak-to-noise ratio of clean beams, a
+       noise floor above the measured noise, and the largest settings, which
+       drop every beam. SWEEP_INFO and every per-beam word are checked.
+     - Arithmetic, Weighting; DR-4
+   * - ``solve_refusal``
+     - The ``rank`` case, whose solve stops at column 1 with ``solve_fail``,
+       then a refused second solve. The ``refuse`` case (61 kept beams), whose
+       solve is refused and whose Gram words, read after the rank sweep and
+       its partial factorization, must be its own. A sweep of 64 all-zero
+       dwells, whose solve is refused and whose banks and projection must
+       read 0. A solve after an aborted sweep is refused.
+     - Interface, Solve; DR-1, DR-3, R2-2
+   * - ``framing``
+     - Register reset values, field masks, read-only and unknown registers,
+       beam counts outside 64 to 256, commands while idle, addresses outside
+       each field. A header without the marker, alone and with beats up to
+       ``tlast``. Unknown opcodes, wrong count fields, short and long REG_WR,
+       REG_RD, CMD and CB_WR (nothing is applied). Requests sent back to back
+       read their own writes. 200 reads with ``pkt_out`` held: ``pkt_in``
+       stops, and after release every response arrives in order under random
+       back-pressure. Random gaps on ``pkt_in``. During a sweep every request
+       of Interface, Resources and request order gets its answer and nothing
+       is applied.
+     - Interface, Packets and Registers; DR-6, R2-4
+   * - ``sram``
+     - Every codebook part of all 256 beams written with ones, then with
+       random smaller words, and read back. Two short sweeps, the second with
+       smaller correlations, and the second's per-beam words read back.
+     - DR-1
+   * - ``sweep_id``
+     - Three sweeps aborted in dwell 0: in mid-dwell, at the end of the
+       dwell and 40 cycles after it, each followed at once by a new start.
+       Then the ``refuse`` case must take exactly its own 64 records, with
+       its per-beam, Gram and projection words.
+     - Interface, Sweep; R2-3
+   * - ``resets``
+     - A core reset during a sweep, then a read of STATUS in the first cycle
+       after release, which must wait for ``pkt_in_tready``. Register reset
+       values, the codebook kept, the solve refused, and a new sweep. A core
+       reset between beats of a codebook write: the held payload beat is
+       answered with BAD_MARKER and the codebook is unchanged. A core reset
+       while a response is stalled: no beat of it appears afterwards. A
+       sample reset during a sweep: requests are served during it, the sweep
+       ends with ``sweep_error`` and ``smp_reset_seen``, records taken before
+       it are kept, and a new sweep works.
+     - Interface, Resets; DR-5, DR-6, R2-3
+   * - ``reset_min``
+     - Random packets, random back-pressure and a running sweep of
+       full-scale noise, cut by a core reset, a sample reset and both, each
+       at its minimum length (10 ns and 17 ns). Then the time from a dwell's
+       last beat to its record is measured, and resets are placed at every
+       cycle of the reset's own clock from 40 ns before to 12 ns after that
+       point, after dwell 0 and after dwell 1, for each reset alone and both
+       together (every 3 ns). After every trial the records taken, their
+       words and STATUS are checked, and the next trial's sweep must take its
+       own first record.
+     - Interface, Resets; DR-5, R2-1
