@@ -1,0 +1,22 @@
+module bcc_sync2 #(
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meta <= RESET_VALUE;
+      q <= RESET_VALUE;
+    end else begin
+      meta <= d;
+      q <= meta;
+    end
+  end
+
+endmodule
