@@ -33,24 +33,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "smp_clk", "period_ns": 2.034, "target_ns": 2.034}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "smp_clk",
+      "period_ns": 2.034,
+      "target_ns": 2.034
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "smp_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "smp_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "fillet_bcc_tb",
-    "files": ["tb/fillet_bcc_tb.sv"],
+    "files": [
+      "tb/fillet_bcc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tb/vectors"],
+    "data": [
+      "tb/vectors"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=weights",
+      "+test=solve_refusal",
+      "+test=framing",
+      "+test=sram",
+      "+test=sweep_id",
+      "+test=resets",
+      "+test=reset_min"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/bcc_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
-  "goal": {"figure": "bench_beam_cycles", "claimed": 536},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_beam_cycles",
+    "claimed": 536
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

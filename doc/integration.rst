@@ -136,11 +136,11 @@ in Interface, Resets.
 Scan
 ----
 
-The block has eight scan chains. Chains 0 to 5 hold core registers and
-chains 6 and 7 sample registers, and no chain mixes the domains, so no lockup
-latch is needed and both clocks can be pulsed together in shift. Because all
-scan ports are on the east edge, chains 6 and 7 run the length of the block
-to the sample strip and back.
+The block has eight scan chains. Chain 0 holds the sample registers and
+chains 1 to 7 the core registers, and no chain mixes the domains, so no
+lockup latch is needed and both clocks can be pulsed together in shift.
+Because all scan ports are on the east edge, chain 0 runs the length of the
+block to the sample strip and back.
 
 ``scan_en`` high shifts the chains and enables the clock gates through their
 test enable. ``scan_mode`` is held high for the whole test. It bypasses both

@@ -84,8 +84,8 @@ Ports
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      -
-     - Scan chains. Chains 0 to 5 hold core-domain registers and chains 6 and
-       7 sample-domain registers.
+     - Scan chains. Chain 0 holds the sample-domain registers and chains 1
+       to 7 the core-domain registers.
 
 Every data input and output is registered at the port. ``tready`` outputs are
 registered, so a beat is transferred on a rising edge where ``tvalid`` and

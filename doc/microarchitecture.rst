@@ -255,3 +255,61 @@ are held stable while it is high.
 
 ``bcc_xrst`` gives ``core_xrst`` (core side crossing reset) and ``smp_xrst``
 (sample side), and ``smp_active`` in the core domain for STATUS.
+
+Solve schedule
+--------------
+
+The solve starts by writing the 32 diagonal words with ``D0 << s`` (4
+cycles). The shift by ``s`` of the off-diagonal entries is applied as column
+0 reads them, so no separate pass is needed. A pivot failure at column 0 is
+the exception: the lanes then run one pass of 540 cycles that shifts every
+entry, so that the banks hold ``S << s`` as after any other failure.
+
+Each column has two steps.
+
+- Scale. The rows below the diagonal are taken in groups of four (rows
+  ``4q+1`` to ``4q+4``, one row a lane), one group a cycle. The groups of a
+  block of eight rows are issued in the order 0, 1, 3, 2, so that two fixed
+  sets of four banks alternate. Read to write is 7 cycles.
+- Trailing update. Each group of four rows walks the columns in lockstep, one
+  step every two cycles (two products an entry). The column operand
+  ``L(k,j)`` comes from a flip-flop buffer of 64 complex operands through
+  four 16:1 read selects, and each lane holds its own row's ``L(i,j)``. All
+  reads fall on one parity of cycle and all writes on the other. The pivot
+  words are updated in lane slots left idle at the end of each walk.
+
+The update of ``d[j+1]`` is in the first group of column ``j``'s trailing
+update, so its diagonal read and reciprocal square root overlap the rest of
+the column. From the diagonal read request to the first scaled element takes
+15 cycles (13 from the bank's read edge), against the limit of 20.
+
+Both substitutions use the same four-row groups, with each lane accumulating
+one row in its 48-bit accumulator, a four-way reduction and the final scaling
+(``fin``) in ``bcc_solve_ctl``. A group waits only for the newest ``z`` or
+``g`` that it needs.
+
+.. list-table:: Solve cycles at four lanes (lane-array unit bench)
+   :header-rows: 1
+
+   * - Phase
+     - Cycles
+   * - Scale steps
+     - 543
+   * - Trailing updates
+     - 23,330
+   * - Gaps between phases
+     - 756
+   * - rsqrt waits
+     - 106
+   * - Forward substitution
+     - 1,225
+   * - Back substitution
+     - 1,179
+   * - Other control
+     - about 35
+   * - Total, ``solve_start`` to ``solve_end``
+     - 27,174
+
+The accumulation's readback has a latency of 4 cycles from ``rd_req`` to
+``rd_valid``. An abort takes ``busy`` low within 10 cycles, once the
+pipelines have drained.

@@ -107,8 +107,8 @@ asynchronous.
 The block has two modes. In ``func`` both clocks run at speed and
 ``scan_mode`` and ``scan_en`` are low. In ``shift`` the tester drives both
 clock ports at 10 ns (100 MHz) and the constraints keep the clock names
-``core_clk`` and ``smp_clk``. Full scan uses eight chains. Chains 0 to 5 hold
-core registers and chains 6 and 7 sample registers, and since no chain mixes
+``core_clk`` and ``smp_clk``. Full scan uses eight chains. Chain 0 holds the
+sample registers and chains 1 to 7 the core registers, and since no chain mixes
 the domains no lockup latch is needed. Clock gates are ICG cells behind a
 wrapper with their test enable on ``scan_en``. ``scan_mode`` bypasses both
 reset synchronizers so that the tester controls reset during capture, and

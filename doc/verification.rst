@@ -83,11 +83,10 @@ Runs
      - Arithmetic, Weighting; DR-4
    * - ``solve_refusal``
      - The ``rank`` case, whose solve stops at column 1 with ``solve_fail``,
-       then a refused second solve. The ``refuse`` case (61 kept beams), whose
-       solve is refused and whose Gram words, read after the rank sweep and
-       its partial factorization, must be its own. A sweep of 64 all-zero
-       dwells, whose solve is refused and whose banks and projection must
-       read 0. A solve after an aborted sweep is refused.
+       then a refused second solve. A sweep of 64 all-zero dwells after the
+       rank sweep and its partial factorization: its solve is refused and all
+       2,048 Gram words and 64 projection words must read 0. A solve after an
+       aborted sweep is refused.
      - Interface, Solve; DR-1, DR-3, R2-2
    * - ``framing``
      - Register reset values, field masks, read-only and unknown registers,
@@ -110,8 +109,9 @@ Runs
      - Three sweeps aborted in dwell 0: in mid-dwell, at the end of the
        dwell and 40 cycles after it, each followed at once by a new start.
        Then the ``refuse`` case must take exactly its own 64 records, with
-       its per-beam, Gram and projection words.
-     - Interface, Sweep; R2-3
+       its per-beam, Gram and projection words, and its solve is refused with
+       61 kept beams.
+     - Interface, Sweep and Solve; R2-3, DR-3
    * - ``resets``
      - A core reset during a sweep, then a read of STATUS in the first cycle
        after release, which must wait for ``pkt_in_tready``. Register reset
@@ -134,3 +134,73 @@ Runs
        words and STATUS are checked, and the next trial's sweep must take its
        own first record.
      - Interface, Resets; DR-5, R2-1
+
+Interpretations
+---------------
+
+The bench reads Interface as follows where it leaves a choice open:
+
+- SWEEP_INFO counts a record when it is taken, and the kept count, the weight
+  sum and the per-beam word follow when its weighting ends. The bench waits
+  200 core cycles after the record count before it reads them or aborts.
+- A sample reset can arrive after a record is taken but before its weighting
+  ends. The record is then counted in SWEEP_INFO [8:0] but not in the kept
+  count or the weight sum, and its per-beam word keeps its old value. The
+  bench accepts this, since the sweep ends on ``sweep_error`` and the record
+  is never used, but it fails a per-beam word that is neither the old one nor
+  the record's own, and any other SWEEP_INFO.
+- The STATUS read right after an accepted abort must already show the block
+  idle (a command takes effect before the next request is decoded). The
+  bench then allows 64 cycles for the stop before it fails the run.
+- ``pkt_in_tready`` must be high by the fourth core edge after
+  ``core_rst_n`` rises, which covers the two or three cycles of the
+  synchronizer. With the pin released between edges, the design raises it
+  for the fourth edge.
+- SOL_RD words are ``{I[31:0], Q[31:0]}``, as Reference model assumes.
+- The diagonal words of the Gram banks are checked after a solve only. After
+  a sweep the model gives them as 0.
+
+Results
+-------
+
+The runs below were made with Verilator 5.046 by the sign-off bench check
+on the RTL as it stood when this chapter was written. Every run passed, in
+16.6 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Run
+     - Wall time (s)
+     - Figures
+   * - ``workload``
+     - 2.7
+     - ``beam_cycles`` 536, ``solve_cycles`` 27,175
+   * - ``weights``
+     - 2.9
+     -
+   * - ``solve_refusal``
+     - 2.5
+     -
+   * - ``framing``
+     - 0.2
+     - ``pkt_in`` stops after 6 requests with ``pkt_out`` held
+   * - ``sram``
+     - 0.7
+     -
+   * - ``sweep_id``
+     - 1.7
+     -
+   * - ``resets``
+     - 0.3
+     - ``smp_tready`` high at the sixth sample edge after a sample reset
+   * - ``reset_min``
+     - 5.5
+     - 124 reset trials from 510.6 to 542.6 ns after a dwell, whose record
+       is taken about 534 ns after its last beat. In 23 sample reset trials
+       the weighting of the last record was cut.
+
+The workload takes 91,108 core cycles for 96 beams at the sample rate, so a
+beam's 536 cycles fit the 938-cycle dwell. ``framing``, ``resets`` and
+``reset_min`` were also run with seeds 2, 3 and 7 and passed.

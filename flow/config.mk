@@ -1,0 +1,77 @@
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = fillet_bcc
+export DESIGN_NICKNAME = fillet_bcc
+
+# design files come from design.json by flow.mk
+export VERILOG_FILES = $(DESIGN_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FLOW_DIR)/constraints/flow.sdc
+
+# macros
+export MACRO_MASTERS = fakeram_256x64 fakeram_256x128 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+# instance names of each macro group, any pattern matching
+export CODEBOOK_MACROS = *codebook*
+export BEAM_MACROS = *beam_mem*
+export GRAM_MACROS = *gram_bank* *g_bank*
+export PROJ_MACROS = *proj* *u_rf.*
+
+# synthesis
+# SLVT is left out of the libraries, so the cap of 25% holds by construction; check_floorplan counts it
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+# ABC's buffers are taken out at the floorplan and placement repairs the nets again, which also
+# skips the floorplan's timing repair on ideal wires
+export REMOVE_ABC_BUFFERS = 1
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_REGISTERS = 4
+export DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
+
+# repair corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# every stage: layer RC and the long-life setup
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/stage_setup.tcl
+
+# floorplan: core of 9112 sites by 456 rows (492.0 x 123.1 um) inside a 2.16 um ring. The first
+# synthesis gave 15,460 um2 of cells and 10,545 um2 of macros; with about 15% more cells after scan,
+# repair and the tree, 53% utilization needs about 60,000 um2 at 4:1.
+export DIE_AREA = 0 0 496.368 127.44
+export CORE_AREA = 2.16 2.16 494.208 125.28
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# pins are placed once, in the floorplan, and the placement stage keeps them
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+
+# placement
+export PLACE_DENSITY = 0.65
+# Routability-driven placement is left off to keep the CI run short; congestion is judged at global route.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# scan: chain 0 holds the sample domain, chains 1 to 7 the core domain
+export SCAN_DOMAINS = smp_clk 1 core_clk 7
+export SCAN_ASYNC_PORTS = core_rst_n smp_rst_n
+export SCAN_BUFFER = BUFx2_ASAP7_75t_R
