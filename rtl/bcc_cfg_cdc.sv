@@ -19,6 +19,12 @@ module bcc_cfg_cdc (
   logic run_held;
   logic hold_en;
   logic hold_clk;
+  logic [3:0] held_id;
+  logic [8:0] held_beams;
+  logic [30:0] held_seed;
+  logic run_seen;
+  logic take_en;
+  logic take_clk;
 
   // core side
   always_ff @(posedge core_clk) begin
@@ -41,9 +47,9 @@ module bcc_cfg_cdc (
   );
 
   always_ff @(posedge hold_clk) begin
-    s_id <= run_id;
-    s_beams <= run_beams;
-    s_seed <= run_seed;
+    held_id <= run_id;
+    held_beams <= run_beams;
+    held_seed <= run_seed;
   end
 
   bcc_sync2 #(
@@ -62,7 +68,33 @@ module bcc_cfg_cdc (
     .clk (smp_clk),
     .rst (smp_xrst),
     .d   (run_held),
-    .q   (s_run)
+    .q   (run_seen)
   );
+
+  // The fields are copied into sample-domain registers as the synchronized
+  // run rises, while they stand still on the core side, so no path from the
+  // core registers reaches the sample logic beyond these flops.
+  assign take_en = run_seen & ~s_run;
+
+  bcc_icg u_take_gate (
+    .clk     (smp_clk),
+    .en      (take_en),
+    .scan_en (scan_en),
+    .gclk    (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    s_id <= held_id;
+    s_beams <= held_beams;
+    s_seed <= held_seed;
+  end
+
+  always_ff @(posedge smp_clk) begin
+    if (smp_xrst) begin
+      s_run <= 1'b0;
+    end else begin
+      s_run <= run_seen;
+    end
+  end
 
 endmodule
