@@ -175,6 +175,11 @@ Cases
      - 64
      - Beams 7, 30 and 51 carry only noise and are dropped, with THRESHOLD 8
        and NOISE_FLOOR 100. Start solve is refused with 61 kept beams.
+   * - ``pivots``
+     - 256
+     - A random codebook in which seven pairs of elements share their phase on
+       all but 0 to 128 beams, with PIVOT_FLOOR at 0x100. The solve finishes
+       with pivots down to 0x88EF, so the rsqrt exponent ranges from 0 to 7.
 
 SOLVE_INFO of a failed solve is checked only in the failing column and ``s``,
 because the specification does not say what the exponent and ``t + 1`` read

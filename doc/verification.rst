@@ -32,9 +32,15 @@ with the model's ``record`` and ``beam`` vectors whenever it plays a model
 case, so its own record model is checked in every run that sends one.
 
 Gram, projection, solution and SOLVE_INFO words are compared with the model
-vectors of four cases: ``workload`` (96 beams), ``dynamic`` (72 beams, a
+vectors of five cases: ``workload`` (96 beams), ``dynamic`` (72 beams, a
 dropped all-zero dwell and a saturated weight), ``rank`` (one codebook word
-for every beam) and ``refuse`` (61 kept beams).
+for every beam), ``refuse`` (61 kept beams) and ``pivots`` (256 beams). In
+``pivots`` seven pairs of elements have the same phase on all but 0 to 128
+beams, so the pivot of the second element of each pair falls to between
+2^15 and 2^24 (Q1.30, smallest 0x88EF), with PIVOT_FLOOR at 0x100. Its
+solve finishes, with the exponent ``e`` of the reciprocal square root at 0
+for 57 pivots and at 3 to 7 for the other seven, and one part of its
+solution saturates.
 
 Checks made in every run
 ------------------------
@@ -86,7 +92,11 @@ Runs
        then a refused second solve. A sweep of 64 all-zero dwells after the
        rank sweep and its partial factorization: its solve is refused and all
        2,048 Gram words and 64 projection words must read 0. A solve after an
-       aborted sweep is refused.
+       aborted sweep is refused. Then the ``pivots`` case at SWEEP_CFG 256,
+       with two dwells more than the beam count sent back to back. The sweep
+       must end with exactly 256 records and no error bits, and STATUS,
+       SWEEP_INFO, every per-beam, Gram and projection word, SOLVE_INFO, L
+       with the pivots and the solution are compared with the model.
      - Interface, Solve; DR-1, DR-3, R2-2
    * - ``framing``
      - Register reset values, field masks, read-only and unknown registers,
@@ -108,9 +118,12 @@ Runs
    * - ``sweep_id``
      - Three sweeps aborted in dwell 0: in mid-dwell, at the end of the
        dwell and 40 cycles after it, each followed at once by a new start.
-       Then the ``refuse`` case must take exactly its own 64 records, with
-       its per-beam, Gram and projection words, and its solve is refused with
-       61 kept beams.
+       Then the ``refuse`` case, followed by two more dwells, must take
+       exactly its own 64 records, with its per-beam, Gram and projection
+       words, and its solve is refused with 61 kept beams. Last, a sweep of
+       64 beams with one more dwell behind it: STATUS is polled until the
+       sweep ends, which is during that dwell, and a new sweep is started at
+       once. The new sweep must take its own two records with no error bits.
      - Interface, Sweep and Solve; R2-3, DR-3
    * - ``resets``
      - A core reset during a sweep, then a read of STATUS in the first cycle
@@ -159,13 +172,65 @@ The bench reads Interface as follows where it leaves a choice open:
 - SOL_RD words are ``{I[31:0], Q[31:0]}``, as Reference model assumes.
 - The diagonal words of the Gram banks are checked after a solve only. After
   a sweep the model gives them as 0.
+- A dwell after the last beam of a sweep is taken and discarded, and it sends
+  no record. The bench waits 1,500 core cycles after such dwells (more than
+  the 1,041 ns of a dwell and the 534 ns to its record) before it reads
+  STATUS and SWEEP_INFO.
+
+Surviving mutants
+-----------------
+
+The sign-off mutant check of ``--only lock,design,bench,mutants,coverage``
+caught 28 of 30 mutants of the whole draw and 18 of 20 of the control draw.
+The ``pivots`` solve catches the mutant that holds one pair of the leading
+pair search of the reciprocal square root on, because its small pivots need
+an exponent ``e`` above 3. Four mutants survive. The first was tested and is
+not caught, and the other three cannot be seen at the ports, for the reasons
+below.
+
+- Bit 8 of the beam count carried to the sample side inverted, so the
+  correlator does not stop after the last beam. It then correlates the next
+  dwell, whose record carries the finished sweep's identifier and number
+  ``N``. The sweep ends about 1,200 ns after its last dwell, when the Gram
+  update of the last beam is done, and that record reaches the core about
+  1,575 ns after the last dwell. The core is then idle or runs a new sweep
+  with a new identifier, so it discards the record. The extra dwells in
+  ``solve_refusal`` and ``sweep_id`` and the sweep started at once in
+  ``sweep_id`` saw no difference. A record would only be taken if 15 sweeps
+  were started in the 370 ns before it arrives, so that the identifier came
+  round to the same value. The specification does not give the order of the
+  identifiers, and this was not tried.
+- The reset value of the beat valid flag of the sample port registers
+  inverted. These registers are reset by the sample reset at once, and the
+  correlator only two sample cycles later by the crossing reset, so the
+  mutant adds at most two beats to a running dwell. The crossing reset then
+  clears the correlator, the peak pick and the record handshake before any
+  record of that dwell can leave, which takes about 250 sample cycles. At
+  the release of either reset the sample side still holds its run flag low
+  for two synchronizer cycles, so the one stale beat is ignored.
+- The chip enable of Gram bank 6 held on. The bank then repeats its last
+  access in every idle cycle: a write stores the same data in the same word,
+  and a read reloads the output register with the same word, since no other
+  path writes the bank. ``scan_mode`` still holds the enable of the macro
+  low. Only the macro's pins change while idle.
+- The overrun flag of the record crossing stuck at 0. This case is
+  unreachable at the specified clocks. A record leaves the correlator at
+  most once a dwell, 512 beats or 1,041 ns apart, and the handshake of a
+  record is busy for four sample and three core cycles (about 12 ns). Either
+  reset clears both sides of the crossing together, so no reset can leave
+  the handshake busy, and ``smp_tvalid`` gaps only space the records
+  further. An overrun needs a core clock below about 3 MHz. Every STATUS
+  check of the bench expects ``overrun`` clear, but no run sees it set.
 
 Results
 -------
 
 The runs below were made with Verilator 5.046 by the sign-off bench check
+(``signoff run signoff/fillet_bcc.toml -j 3 --only
+lock,design,bench,mutants,coverage``, three runs at a time on three cores)
 on the RTL as it stood when this chapter was written. Every run passed, in
-16.6 s together.
+26.8 s together as the sign-off measures it. Lines were covered to 98.1 %
+and branches to 96.8 %.
 
 .. list-table::
    :header-rows: 1
@@ -175,32 +240,34 @@ on the RTL as it stood when this chapter was written. Every run passed, in
      - Wall time (s)
      - Figures
    * - ``workload``
-     - 2.7
+     - 3.0
      - ``beam_cycles`` 536, ``solve_cycles`` 27,175
    * - ``weights``
-     - 2.9
+     - 3.4
      -
    * - ``solve_refusal``
-     - 2.5
+     - 9.1
      -
    * - ``framing``
-     - 0.2
+     - 0.1
      - ``pkt_in`` stops after 6 requests with ``pkt_out`` held
    * - ``sram``
      - 0.7
      -
    * - ``sweep_id``
-     - 1.7
-     -
+     - 3.1
+     - The sweep with one more dwell ends 1,086 cycles after its last
+       configured dwell, and the next sweep starts 17 cycles later.
    * - ``resets``
-     - 0.3
+     - 0.6
      - ``smp_tready`` high at the sixth sample edge after a sample reset
    * - ``reset_min``
-     - 5.5
+     - 8.0
      - 124 reset trials from 510.6 to 542.6 ns after a dwell, whose record
        is taken about 534 ns after its last beat. In 23 sample reset trials
        the weighting of the last record was cut.
 
 The workload takes 91,108 core cycles for 96 beams at the sample rate, so a
 beam's 536 cycles fit the 938-cycle dwell. ``framing``, ``resets`` and
-``reset_min`` were also run with seeds 2, 3 and 7 and passed.
+``reset_min`` passed with seeds 2, 3 and 7 in an earlier check of the same
+three tests. Those seeds were not run again for this table.

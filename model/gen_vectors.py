@@ -280,6 +280,21 @@ def refuse_case():
             default_settings(threshold=8, noise_floor=100), gains)
 
 
+def pivot_case():
+    rng = random.Random(20240605)
+    gains = gain_vector(rng)
+    codebook = random_codebook(rng, 256)
+    # element pairs that differ on few beams leave small pivots, one pair is identical
+    pairs = [(10, 11, 1, 1), (30, 31, 4, 1), (50, 51, 16, 1), (20, 21, 0, 0),
+             (40, 41, 64, 1), (44, 45, 32, 4), (56, 57, 128, 2)]
+    for first, second, count, step in pairs:
+        changed = set(rng.sample(range(256), count))
+        for b in range(256):
+            codebook[b][second] = (codebook[b][first] + (step if b in changed else 0)) % 64
+    beams = make_beams(rng, codebook, gains, 256)
+    return codebook, beams, [], default_settings(pivot_floor=0x100), gains
+
+
 def main():
     os.makedirs(OUT, exist_ok=True)
     lines = []
@@ -311,6 +326,13 @@ def main():
     if sweep["kept"] != 61 or result is not None:
         raise SystemExit(f"refuse: expected 61 kept beams and no solve, got {sweep['kept']}")
     lines.append(describe("refuse", sweep, result))
+
+    codebook, beams, gates, settings, _ = pivot_case()
+    sweep, result = build_case("pivots", codebook, beams, gates, settings)
+    if result is None or result["fail_col"] is not None or min(result["pivots"]) >= 1 << 16:
+        raise SystemExit("pivots: the solve must finish with a pivot under 2^16")
+    lines.append(describe("pivots", sweep, result)
+                 + f" smallest pivot {min(result['pivots']):#x}")
 
     total = sum(os.path.getsize(os.path.join(OUT, f)) for f in os.listdir(OUT))
     for line in lines:

@@ -572,12 +572,12 @@ module fillet_bcc_tb;
   endfunction
 
   // dwell parameters of each beam, as in the stimulus vector
-  int dw_yi [256];
-  int dw_yq [256];
-  int dw_lag [256];
-  int dw_bits [256];
-  int dw_seed [256];
-  int dw_gate [256];
+  int dw_yi [260];
+  int dw_yq [260];
+  int dw_lag [260];
+  int dw_bits [260];
+  int dw_seed [260];
+  int dw_gate [260];
   logic [63:0] gate_rows [64];
 
   function automatic int noise_value(inout logic [15:0] state, input int bits);
@@ -614,14 +614,14 @@ module fillet_bcc_tb;
   endfunction
 
   // expected records
-  longint ex_ppeak [256];
-  longint ex_noise [256];
-  longint ex_yi [256];
-  longint ex_yq [256];
-  int ex_lag [256];
-  bit ex_keep [256];
-  longint ex_w [256];
-  logic [63:0] ex_word [256];
+  longint ex_ppeak [260];
+  longint ex_noise [260];
+  longint ex_yi [260];
+  longint ex_yq [260];
+  int ex_lag [260];
+  bit ex_keep [260];
+  longint ex_w [260];
+  logic [63:0] ex_word [260];
 
   function automatic void model_dwell(input int beam);
     longint acc_i;
@@ -693,7 +693,7 @@ module fillet_bcc_tb;
   int dwells_sent = 0;
   bit stream_busy = 0;
   bit stream_stop = 0;
-  realtime dwell_end [256];
+  realtime dwell_end [260];
 
   task automatic smp_beat(input logic [63:0] data, input bit user);
     smp_tdata = data;
@@ -920,16 +920,19 @@ module fillet_bcc_tb;
   longint sweep_started = 0;
   longint sweep_ended = 0;
 
-  task automatic sweep_case(input string name, input int gram_step);
+  // dwells sent after the last beam must be ignored, so the bench waits for a record of theirs
+  task automatic sweep_case(input string name, input int gram_step, input int extra = 0);
     logic [63:0] value;
     bit ok;
     load_case(name);
     set_config(v_beams, v_params[1][30:0], v_params[2][15:0], v_params[3], v_params[4]);
     load_codebook(v_beams);
+    own_random_beams(v_beams, extra);
     start_sweep(v_beams);
     sweep_started = core_cycle;
-    start_stream(0, v_beams);
+    start_stream(0, v_beams + extra);
     wait_stream();
+    if (extra > 0) repeat (1500) @(negedge core_clk);
     wait_idle(20000, ok);
     sweep_ended = core_cycle;
     status_rd(value);
@@ -1118,6 +1121,10 @@ module fillet_bcc_tb;
     command(CMD_SOLVE, ST_REFUSED);
     status_rd(value);
     check_eq(value, 64'h880, "STATUS after a solve following an aborted sweep");
+
+    // 256 beams and two dwells more, then a solve whose pivots fall to 2^15
+    sweep_case("pivots", 1, 2);
+    solve_case(1, cycles);
   endtask
 
   // packet framing, registers and request order
@@ -1428,11 +1435,13 @@ module fillet_bcc_tb;
       if (round < 2) start_sweep(64);
     end
 
-    // a new sweep at once, which must take only its own records
+    // a new sweep at once, which must take only its own records and ignore two dwells more
     load_case("refuse");
+    own_random_beams(v_beams, 2);
     start_sweep(v_beams);
-    start_stream(0, v_beams);
+    start_stream(0, v_beams + 2);
     wait_stream();
+    repeat (1500) @(negedge core_clk);
     wait_idle(20000, ok);
     status_rd(value);
     check_eq(value, v_expect[4], "sweep after aborts: STATUS");
@@ -1448,6 +1457,38 @@ module fillet_bcc_tb;
       longint cycles;
       solve_case(1, cycles);
     end
+
+    // a sweep that ends during a further dwell, and a new sweep started at once
+    set_config(64, 31'h3141_5926, 16'd4, 32'd1, 32'h1000);
+    own_random_beams(0, 65);
+    start_sweep(64);
+    start_stream(0, 65);
+    wait (dwells_sent >= 64);
+    @(negedge core_clk);
+    begin
+      longint start = core_cycle;
+      longint ended;
+      value = 64'h801;
+      while (value[1:0] != 2'd0 && core_cycle - start < 5000) status_rd(value);
+      ended = core_cycle;
+      check_eq(value, 64'h80C, "sweep ended during a further dwell: STATUS");
+      reg_rd(R_SWEEP_INFO, value);
+      check_eq(value, sweep_info(64), "sweep ended during a further dwell: SWEEP_INFO");
+      start_sweep(64);
+      note($sformatf("sweep ended %0d cycles after the last configured dwell, next sweep started %0d cycles later", ended - start, core_cycle - ended));
+    end
+    wait_stream();
+    own_random_beams(0, 2);
+    start_stream(0, 2);
+    wait_stream();
+    wait_records(2, 3000);
+    repeat (1500) @(negedge core_clk);
+    reg_rd(R_SWEEP_INFO, value);
+    check_eq(value, sweep_info(2), "sweep started at once: SWEEP_INFO");
+    status_rd(value);
+    check_eq(value, 64'h801, "sweep started at once: STATUS");
+    abort_check(64'h880, "sweep started at once");
+    check_beams(2);
   endtask
 
   // resets in mid-traffic
@@ -1781,8 +1822,9 @@ module fillet_bcc_tb;
     case (test)
       "framing", "resets": limit_ns = 100_000.0;
       "sram": limit_ns = 150_000.0;
-      "sweep_id": limit_ns = 300_000.0;
-      "workload", "weights", "solve_refusal": limit_ns = 450_000.0;
+      "sweep_id": limit_ns = 450_000.0;
+      "workload", "weights": limit_ns = 450_000.0;
+      "solve_refusal": limit_ns = 1_000_000.0;
       default: limit_ns = 700_000.0;
     endcase
     #(limit_ns);
