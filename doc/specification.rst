@@ -8,8 +8,8 @@ complex gain error of each element by weighted least squares. One engine is
 time-shared across the four panels of the unit.
 
 The block is one flat level, ``fillet_bcc``, on ASAP7 at 900 MHz. It is
-planned at about 52,000 placed cells and 13 SRAM macros. The cell count is an
-estimate until the first synthesis.
+planned at about 52,000 placed cells and 13 SRAM macros. The first synthesis
+at four lanes gave 118,810 cells (run P2), 2.3 times the plan's estimate.
 
 Function
 --------
@@ -75,8 +75,12 @@ registered as in the Liberty, and sign-off simulates with these models. The
 macros have typical-only timing views, so a timing figure that passes
 through a macro is an estimate.
 
-The sizing parameter is ``LANES``, planned at 4. Trial synthesis may set it
-to 3, and the figures for three lanes are given where they differ.
+The sizing parameter is ``LANES``, set to 4. At four lanes the first
+synthesis gave about 118,800 cells, and a lane maps to about 10,250 cells, so
+three lanes would give about 108,500, still twice the plan's 52,000. The
+specification's cycle goals (536 a beam and 28,000 a solve) hold only at four
+lanes, so four is kept. The RTL accepts only 4. The three-lane schedule (the
+slot rotation over all eight banks) is proved in the model but not built.
 
 Clocks, modes and resets
 ------------------------
@@ -166,12 +170,15 @@ and decap left out, and its target is 53%.
      - 39,400
      -
 
-At 53% the counted area needs about 39,400 um2. The core is sized at about
-39,800 um2 to allow for the rounding of the cell estimate, and is set as 400
-um by 370 rows of 0.27 um (99.9 um), 39,960 um2 at 4:1. On the estimate this
-gives 52%. The cell figures are planned estimates, and the first synthesis
-fixes them. A core sized on the synthesized area alone would end at 56 to
-60% once scan, repair and the clock tree are in.
+The plan's estimate gave a core of about 39,800 um2 (400 x 100 um). The
+first synthesis at four lanes gave 123,820 cells and 15,464 um2 of cells, 2.4
+times the estimate, and that core reached 74.9% at placement (run P1 of the
+run records). The core is therefore sized from the measured area: 25,478 um2
+of cells and macros after synthesis, with about 15% more cells after scan,
+repair and the clock tree, needs about 60,000 um2 at 53%. It is 9,112 sites by
+456 rows (492.0 x 123.1 um, 60,581 um2) at 4:1, inside a 2.16 um ring. The
+placed design measures 48.5% (run P2); the clock tree and hold repair are
+expected to bring it toward 53%, which is checked on the routed layout.
 
 The long axis runs west to east in the order of the data flow. Each column
 strip spans the full height of the core.
@@ -189,7 +196,7 @@ strip spans the full height of the core.
      - Share of the remainder
    * - Codebook
      - The three 256x128 macros as full-height columns
-     - 65 (3 x 16.72 and a 15 um channel)
+     - 70 (3 x 16.72 and a 20 um channel)
    * - Weighting
      - Beam weighting, sequencer, per-beam macro at the north edge, and the
        384-bit codebook word register
@@ -198,14 +205,14 @@ strip spans the full height of the core.
      - Eight Gram banks at the north edge in four back-to-back pairs, the four
        lanes under their pairs, the crossbar along the south, ``rsqrt`` in
        the middle
-     - 179 (4 x 33.44 and three 15 um channels)
+     - 254 (4 x 33.44 and four 30 um channels)
    * - East
      - Solve control, projection register file and the packet interface
      - Share of the remainder
 
-The two macro strips take 244 um, which leaves about 156 um to share between
-the three logic strips in proportion to their cell area after the first
-synthesis.
+The sample strip is 50 um wide. The macro strips and their channels take
+about 340 um of the 492 um, and the east strip is about 43 um wide. Logic of
+the lane array also fills the southern strip under the banks.
 
 Each macro has its signal pins on M4 along its west edge (east when mirrored)
 and blocks M1 to M4. A codebook macro is 84 um tall, which leaves strips of
@@ -213,15 +220,15 @@ about 8 um above and below it. M5 and M7 run north and south and M4 is
 blocked over the macro, so a signal crosses the codebook column only on M6
 (84 um give about 1,300 tracks at the 0.064 um pitch, less the straps) or in
 the strips above and below. If all three macros faced east, about 715 wires
-would have to cross on M6. Two macros therefore face a shared channel of 15
+would have to cross on M6. Two macros therefore face a shared channel of 20
 um where their buses meet, and the third stands back to back with the second
 and faces the weighting strip. The record handshake, the codebook buses and
 the sample scan chains are budgeted over this column, and the wire count is
 checked on the congestion map of the first global route.
 
 The Gram banks are 42 um tall at the north edge, which leaves a southern
-strip of 57.9 um for the lanes and the crossbar. Each pair has its pins on
-its outer sides, and the channels between pairs are at least 15 um wide. A
+strip of 81 um for the lanes and the crossbar. Each pair has its pins on
+its outer sides, and the channels between pairs are 30 um wide. A
 channel narrower than 14 um between macros gets no tap cells and takes a
 placement blockage. Macros that stand back to back are therefore blocked
 between them.
@@ -248,7 +255,7 @@ between them.
      - 0
      -
 
-Signal pins are on M4. The 154 east pins on 99.9 um leave about 0.65 um a
+Signal pins are on M4. The 154 east pins on 123.1 um leave about 0.8 um a
 pin. The supply pins are on M9. The floorplan scripts find macros and pins by
 query.
 
