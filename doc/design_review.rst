@@ -6,8 +6,7 @@ through it. Findings DR-1 to DR-10 come from the first reading and R2-1 to
 R2-4 from a second reading. Each fix is now part of the specification. The
 last column names the check that exercises the case. Bench runs are named by
 their ``+test`` plusarg, model checks by their script, and flow runs by the
-report they are read from. The results are kept in the run records, and no
-result had been recorded when this table was written.
+report they are read from. The state of each cover is given after the table.
 
 .. list-table::
    :header-rows: 1
@@ -116,8 +115,9 @@ result had been recorded when this table was written.
        and utilization ends at 56 to 60% instead of 53%.
      - minor
      - Utilization is defined on the final layout (cells, taps and macros
-       over the core), and the core is sized for routed area, about 39,800
-       um2.
+       over the core), and the core is sized for routed area. The first
+       synthesis was 2.4 times the plan's estimate, so the core was sized
+       from it (60,581 um2).
      - Utilization check on the routed layout
    * - R2-1
      - Both domains reset together with the request toggle at 1 and the
@@ -158,3 +158,14 @@ result had been recorded when this table was written.
        Its one or two payload beats are held in registers and applied only
        when ``tlast`` arrives on the right beat.
      - ``framing`` (short and long REG_WR and CB_WR)
+
+Covers run so far (bench and mutants at commit ``0947e69``, flow run P2):
+
+- Passed: ``sram``, ``weights``, ``solve_refusal``, ``framing``, ``resets``,
+  ``reset_min``, ``sweep_id``, ``workload`` (536 cycles a beam, 27,175 a
+  solve) and ``model/schedule.py`` at three and four lanes. These cover DR-1
+  to DR-6, DR-9 and R2-1 to R2-4. DR-2 is covered at four lanes only, since
+  the RTL builds four lanes.
+- Not run yet: the skew check (DR-7) and the congestion report of the first
+  global route (DR-8), because the flow stops at placement. DR-10 reads
+  48.5% at placement in run P2, and the routed figure is still to come.
