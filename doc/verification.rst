@@ -181,13 +181,18 @@ Surviving mutants
 -----------------
 
 The sign-off mutant check of ``--only lock,design,bench,mutants,coverage``
-caught 28 of 30 mutants of the whole draw and 18 of 20 of the control draw.
-The ``pivots`` solve catches the mutant that holds one pair of the leading
-pair search of the reciprocal square root on, because its small pivots need
-an exponent ``e`` above 3. Four mutants survive. The first was tested and is
-not caught, and the other three cannot be seen at the ports, for the reasons
-below.
+at commit ``0947e69`` caught 28 of 30 mutants of the whole draw and 18 of 20
+of the control draw. After the lane and solve pipeline changes for timing the
+draw moved, and the same check caught 27 of 30 and 18 of 20, with one new
+survivor (the first in the list below). The ``pivots`` solve catches the
+mutant that holds one pair of the leading pair search of the reciprocal
+square root on, because its small pivots need an exponent ``e`` above 3.
 
+- Bit 9 of the shift amount inverted in the row phase select of lane 2
+  (``cb_word[6 * s0_row +: 6]``), which moves every select out of the word.
+  This survivor is new and has not been analysed yet. The Gram words of lane
+  2's banks are compared in ``workload``, so the mutant may give a value that
+  the comparison cannot tell apart, and it needs a test of its own.
 - Bit 8 of the beam count carried to the sample side inverted, so the
   correlator does not stop after the last beam. It then correlates the next
   dwell, whose record carries the finished sweep's identifier and number

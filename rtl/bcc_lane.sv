@@ -193,36 +193,39 @@ module bcc_lane #(
     end
   end
 
+  function automatic logic read_kind(input logic [3:0] kind);
+    case (kind)
+      KIND_GRAM, KIND_SCALE, KIND_TRAIL_B, KIND_PIV_B, KIND_SUB_A: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  logic s0_read;
+
   always_ff @(posedge gclk) begin
     s0_flags <= gram_slot ? {5'd0, acc_norm} : op_flags;
     if (proj_slot) begin
+      s0_read <= 1'b0;
       s0_kind <= proj_first ? KIND_PROJ_A : KIND_PROJ_B;
       s0_bank <= 3'd0;
       s0_word <= {2'b00, 2'(LANE), proj_count};
       s0_row <= 6'd0;
       s0_col <= {2'(LANE), proj_count};
     end else if (gram_slot) begin
+      s0_read <= 1'b1;
       s0_kind <= KIND_GRAM;
       s0_bank <= 3'(2 * LANE) | {2'b00, half};
       s0_word <= walk_word[half];
       s0_row <= walk_entry[half][11:6];
       s0_col <= walk_entry[half][5:0];
     end else begin
+      s0_read <= read_kind(op_kind);
       s0_kind <= op_kind;
       s0_bank <= op_bank;
       s0_word <= op_word;
       s0_row <= 6'd0;
       s0_col <= 6'd0;
     end
-  end
-
-  logic s0_read;
-
-  always_comb begin
-    case (s0_kind)
-      KIND_GRAM, KIND_SCALE, KIND_TRAIL_B, KIND_PIV_B, KIND_SUB_A: s0_read = 1'b1;
-      default: s0_read = 1'b0;
-    endcase
   end
 
   assign rd = s0_valid & s0_read;
@@ -341,75 +344,132 @@ module bcc_lane #(
   assign word_y = lane_in[31:14];
   assign rm_op = $signed({1'b0, rm_q});
 
+  // the operand selects are decoded a stage ahead into one-hot registers, one
+  // set per operand, and a late entry (stage 4) takes the multiplier over an
+  // early one (stage 2) in the same cycle
+  logic [7:0] sel_a0;
+  logic [7:0] sel_b0;
+  logic [7:0] sel_a1;
+  logic [7:0] sel_b1;
+  logic [2:0] next_a0;
+  logic [2:0] next_b0;
+  logic [2:0] next_a1;
+  logic [2:0] next_b1;
+
   always_comb begin
     late_entry = 1'b0;
-    if (valid_pipe[4]) begin
-      case (kind_pipe[4])
+    if (valid_pipe[3]) begin
+      case (kind_pipe[3])
         KIND_SCALE, KIND_SUB_A, KIND_SUB_B: late_entry = 1'b1;
         default: late_entry = 1'b0;
       endcase
     end
-    mul_a0 = $signed({2'b00, beam_w});
-    mul_b0 = s2_cos;
-    mul_a1 = $signed({2'b00, beam_w});
-    mul_b1 = s2_sin;
+    next_a0 = 3'd0;
+    next_b0 = 3'd0;
+    next_a1 = 3'd0;
+    next_b1 = 3'd0;
     if (late_entry) begin
-      case (kind_pipe[4])
+      case (kind_pipe[3])
         KIND_SCALE: begin
-          mul_a0 = word_x;
-          mul_b0 = rm_op;
-          mul_a1 = word_y;
-          mul_b1 = rm_op;
+          next_a0 = 3'd1;
+          next_b0 = 3'd1;
+          next_a1 = 3'd2;
+          next_b1 = 3'd1;
         end
         KIND_SUB_A: begin
-          mul_a0 = word_x;
-          mul_b0 = rowop_q[35:18];
-          mul_a1 = word_x;
-          mul_b1 = rowop_q[17:0];
+          next_a0 = 3'd1;
+          next_b0 = 3'd2;
+          next_a1 = 3'd1;
+          next_b1 = 3'd2;
         end
         default: begin
-          mul_a0 = word_y;
-          mul_b0 = rowop_q[17:0];
-          mul_a1 = word_y;
-          mul_b1 = rowop_q[35:18];
+          next_a0 = 3'd2;
+          next_b0 = 3'd3;
+          next_a1 = 3'd2;
+          next_b1 = 3'd3;
         end
       endcase
     end else begin
-      case (kind_pipe[2])
+      case (kind_pipe[1])
         KIND_PROJ_A: begin
-          mul_a0 = beam_wy_i;
-          mul_b0 = s2_cos;
-          mul_a1 = beam_wy_q;
-          mul_b1 = s2_cos;
+          next_a0 = 3'd3;
+          next_b0 = 3'd0;
+          next_a1 = 3'd4;
+          next_b1 = 3'd4;
         end
         KIND_PROJ_B: begin
-          mul_a0 = beam_wy_q;
-          mul_b0 = s2_sin;
-          mul_a1 = beam_wy_i;
-          mul_b1 = s2_sin;
+          next_a0 = 3'd4;
+          next_b0 = 3'd4;
+          next_a1 = 3'd3;
+          next_b1 = 3'd0;
         end
         KIND_TRAIL_A: begin
-          mul_a0 = row_latch[35:18];
-          mul_b0 = bc_q[35:18];
-          mul_a1 = row_latch[35:18];
-          mul_b1 = bc_q[17:0];
+          next_a0 = 3'd5;
+          next_b0 = 3'd5;
+          next_a1 = 3'd5;
+          next_b1 = 3'd5;
         end
         KIND_TRAIL_B: begin
-          mul_a0 = row_latch[17:0];
-          mul_b0 = bc_q[17:0];
-          mul_a1 = row_latch[17:0];
-          mul_b1 = bc_q[35:18];
+          next_a0 = 3'd6;
+          next_b0 = 3'd6;
+          next_a1 = 3'd6;
+          next_b1 = 3'd6;
         end
         KIND_PIV_A, KIND_PIV_B: begin
-          mul_a0 = piv_q[35:18];
-          mul_b0 = piv_q[35:18];
-          mul_a1 = piv_q[17:0];
-          mul_b1 = piv_q[17:0];
+          next_a0 = 3'd7;
+          next_b0 = 3'd7;
+          next_a1 = 3'd7;
+          next_b1 = 3'd7;
         end
         default: begin
         end
       endcase
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    sel_a0 <= 8'd1 << next_a0;
+    sel_b0 <= 8'd1 << next_b0;
+    sel_a1 <= 8'd1 << next_a1;
+    sel_b1 <= 8'd1 << next_b1;
+  end
+
+  // a: weight, word x, word y, wy i, wy q, row latch high, row latch low, pivot
+  // b0: cos, rm, rowop high, rowop low, sin, bc high, bc low, pivot high
+  // b1: sin, rm, rowop low, rowop high, cos, bc low, bc high, pivot low
+  always_comb begin
+    mul_a0 = ({18{sel_a0[0]}} & $signed({2'b00, beam_w}))
+           | ({18{sel_a0[1]}} & word_x)
+           | ({18{sel_a0[2]}} & word_y)
+           | ({18{sel_a0[3]}} & beam_wy_i)
+           | ({18{sel_a0[4]}} & beam_wy_q)
+           | ({18{sel_a0[5]}} & row_latch[35:18])
+           | ({18{sel_a0[6]}} & row_latch[17:0])
+           | ({18{sel_a0[7]}} & piv_q[35:18]);
+    mul_a1 = ({18{sel_a1[0]}} & $signed({2'b00, beam_w}))
+           | ({18{sel_a1[1]}} & word_x)
+           | ({18{sel_a1[2]}} & word_y)
+           | ({18{sel_a1[3]}} & beam_wy_i)
+           | ({18{sel_a1[4]}} & beam_wy_q)
+           | ({18{sel_a1[5]}} & row_latch[35:18])
+           | ({18{sel_a1[6]}} & row_latch[17:0])
+           | ({18{sel_a1[7]}} & piv_q[17:0]);
+    mul_b0 = ({18{sel_b0[0]}} & s2_cos)
+           | ({18{sel_b0[1]}} & rm_op)
+           | ({18{sel_b0[2]}} & rowop_q[35:18])
+           | ({18{sel_b0[3]}} & rowop_q[17:0])
+           | ({18{sel_b0[4]}} & s2_sin)
+           | ({18{sel_b0[5]}} & bc_q[35:18])
+           | ({18{sel_b0[6]}} & bc_q[17:0])
+           | ({18{sel_b0[7]}} & piv_q[35:18]);
+    mul_b1 = ({18{sel_b1[0]}} & s2_sin)
+           | ({18{sel_b1[1]}} & rm_op)
+           | ({18{sel_b1[2]}} & rowop_q[17:0])
+           | ({18{sel_b1[3]}} & rowop_q[35:18])
+           | ({18{sel_b1[4]}} & s2_cos)
+           | ({18{sel_b1[5]}} & bc_q[17:0])
+           | ({18{sel_b1[6]}} & bc_q[35:18])
+           | ({18{sel_b1[7]}} & piv_q[17:0]);
   end
 
   bcc_mac u_mac (
@@ -443,73 +503,80 @@ module bcc_lane #(
   assign in_i = lane_in[63:32];
   assign in_q = lane_in[31:0];
 
-  always_comb begin
-    update = 1'b1;
-    term0_i = {32'(prod0 >>> 10), 2'b00};
-    term1_i = 34'd0;
-    carry_i = 3'd0;
-    term0_q = {32'(prod1 >>> 10), 2'b00};
-    term1_q = 34'd0;
-    carry_q = 3'd0;
-    case (kind_pipe[4])
+  // term selects, decoded from stage 3
+  logic upd_any;
+  logic upd_gram;
+  logic upd_proj;
+  logic upd_trail;
+  logic upd_high;
+  logic upd_low;
+  logic hold_load;
+  logic scale_load;
+
+  always_ff @(posedge gclk) begin
+    upd_any <= 1'b0;
+    upd_gram <= 1'b0;
+    upd_proj <= 1'b0;
+    upd_trail <= 1'b0;
+    upd_high <= 1'b0;
+    upd_low <= 1'b0;
+    hold_load <= 1'b0;
+    case (kind_pipe[3])
       KIND_GRAM: begin
-        if (flag_pipe[4][FLAG_SHIFT]) begin
-          term0_i = 34'd0;
-          term0_q = 34'd0;
-        end
+        upd_any <= 1'b1;
+        upd_gram <= ~flag_pipe[3][FLAG_SHIFT];
       end
       KIND_PROJ_B: begin
-        term0_i = {32'(hold0 >>> 12), 2'b00};
-        term1_i = {32'(prod0 >>> 12), 2'b00};
-        term0_q = {32'(hold1 >>> 12), 2'b00};
-        term1_q = ~{32'(prod1 >>> 12), 2'b00};
-        carry_q = 3'd1;
+        upd_any <= 1'b1;
+        upd_proj <= 1'b1;
       end
       KIND_TRAIL_B: begin
-        term0_i = ~34'(hold0);
-        term1_i = ~34'(prod0);
-        carry_i = 3'd5;
-        term0_q = 34'(hold1);
-        term1_q = ~34'(prod1);
-        carry_q = 3'd4;
+        upd_any <= 1'b1;
+        upd_trail <= 1'b1;
       end
       KIND_PIV_B: begin
-        if (flag_pipe[4][FLAG_HIGH]) begin
-          term0_i = ~34'(hold0);
-          term1_i = ~34'(hold1);
-          carry_i = 3'd5;
-        end else begin
-          term0_i = 34'd0;
-        end
-        if (flag_pipe[4][FLAG_LOW]) begin
-          term0_q = ~34'(prod0);
-          term1_q = ~34'(prod1);
-          carry_q = 3'd5;
-        end else begin
-          term0_q = 34'd0;
-        end
+        upd_any <= 1'b1;
+        upd_high <= flag_pipe[3][FLAG_HIGH];
+        upd_low <= flag_pipe[3][FLAG_LOW];
       end
-      default: update = 1'b0;
+      KIND_PROJ_A, KIND_TRAIL_A, KIND_PIV_A: hold_load <= 1'b1;
+      default: begin
+      end
     endcase
+    scale_load <= kind_pipe[5] == KIND_SCALE;
+  end
+
+  always_comb begin
+    update = upd_any;
+    term0_i = ({34{upd_gram}} & {32'(prod0 >>> 10), 2'b00})
+            | ({34{upd_proj}} & {32'(hold0 >>> 12), 2'b00})
+            | ({34{upd_trail | upd_high}} & ~34'(hold0));
+    term1_i = ({34{upd_proj}} & {32'(prod0 >>> 12), 2'b00})
+            | ({34{upd_trail}} & ~34'(prod0))
+            | ({34{upd_high}} & ~34'(hold1));
+    carry_i = {upd_trail | upd_high, 1'b0, upd_trail | upd_high};
+    term0_q = ({34{upd_gram}} & {32'(prod1 >>> 10), 2'b00})
+            | ({34{upd_proj}} & {32'(hold1 >>> 12), 2'b00})
+            | ({34{upd_trail}} & 34'(hold1))
+            | ({34{upd_low}} & ~34'(prod0));
+    term1_q = ({34{upd_proj}} & ~{32'(prod1 >>> 12), 2'b00})
+            | ({34{upd_trail | upd_low}} & ~34'(prod1));
+    carry_q = {upd_trail | upd_low, 1'b0, upd_proj | upd_low};
     wide_i = {in_i, 2'b00} + term0_i + term1_i + 34'(carry_i);
     wide_q = {in_q, 2'b00} + term0_q + term1_q + 34'(carry_q);
   end
 
   always_ff @(posedge gclk) begin
     if (valid_pipe[4]) begin
-      case (kind_pipe[4])
-        KIND_PROJ_A, KIND_TRAIL_A, KIND_PIV_A: begin
-          hold0 <= prod0;
-          hold1 <= prod1;
-        end
-        default: begin
-        end
-      endcase
+      if (hold_load) begin
+        hold0 <= prod0;
+        hold1 <= prod1;
+      end
       if (update) begin
         result <= {32'(wide_i >> 2), 32'(wide_q >> 2)};
       end
     end
-    if (valid_pipe[6] && kind_pipe[6] == KIND_SCALE) begin
+    if (valid_pipe[6] && scale_load) begin
       result <= {sat32(($signed(52'(prod0)) <<< re_q) >>> 2), sat32(($signed(52'(prod1)) <<< re_q) >>> 2)};
     end
   end
@@ -524,11 +591,18 @@ module bcc_lane #(
   logic [47:0] acc_term_i;
   logic [47:0] acc_term_q;
 
+  // accumulator controls, decoded from stage 5
+  logic acc_sub;
+
+  always_ff @(posedge gclk) begin
+    acc_sub <= kind_pipe[5] == KIND_SUB_A || kind_pipe[5] == KIND_SUB_B;
+    acc_first <= (kind_pipe[5] == KIND_SUB_A) & flag_pipe[5][FLAG_FIRST];
+    acc_neg_i <= (kind_pipe[5] == KIND_SUB_A) | flag_pipe[5][FLAG_BACK];
+    acc_neg_q <= (kind_pipe[5] == KIND_SUB_A) | ~flag_pipe[5][FLAG_BACK];
+  end
+
   always_comb begin
-    acc_load = valid_pipe[6] & (kind_pipe[6] == KIND_SUB_A || kind_pipe[6] == KIND_SUB_B);
-    acc_first = (kind_pipe[6] == KIND_SUB_A) & flag_pipe[6][FLAG_FIRST];
-    acc_neg_i = (kind_pipe[6] == KIND_SUB_A) | flag_pipe[6][FLAG_BACK];
-    acc_neg_q = (kind_pipe[6] == KIND_SUB_A) | ~flag_pipe[6][FLAG_BACK];
+    acc_load = valid_pipe[6] & acc_sub;
     acc_base_i = acc_first ? 48'd0 : acc_i;
     acc_base_q = acc_first ? 48'd0 : acc_q;
     acc_term_i = acc_neg_i ? ~48'(prod0) : 48'(prod0);
@@ -542,22 +616,38 @@ module bcc_lane #(
     end
   end
 
-  // write back
+  // write back, with the port decoded a cycle ahead
   logic rmw_write;
+  logic rmw_next;
+  logic scale_next;
 
   always_comb begin
-    case (kind_pipe[5])
-      KIND_GRAM, KIND_TRAIL_B, KIND_PIV_B: rmw_write = valid_pipe[5];
-      default: rmw_write = 1'b0;
+    case (kind_pipe[4])
+      KIND_GRAM, KIND_TRAIL_B, KIND_PIV_B: rmw_next = valid_pipe[4];
+      default: rmw_next = 1'b0;
     endcase
+    scale_next = valid_pipe[6] & (kind_pipe[6] == KIND_SCALE);
   end
 
-  assign scale_valid = valid_pipe[7] & (kind_pipe[7] == KIND_SCALE);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rmw_write <= 1'b0;
+      scale_valid <= 1'b0;
+      rf_wr <= 1'b0;
+    end else begin
+      rmw_write <= rmw_next;
+      scale_valid <= scale_next;
+      rf_wr <= valid_pipe[4] & (kind_pipe[4] == KIND_PROJ_B);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_bank <= scale_next ? bank_pipe[6] : bank_pipe[4];
+    wr_word <= scale_next ? word_pipe[6] : word_pipe[4];
+  end
+
   assign wr = rmw_write | scale_valid;
-  assign wr_bank = scale_valid ? bank_pipe[7] : bank_pipe[5];
-  assign wr_word = scale_valid ? word_pipe[7] : word_pipe[5];
   assign wr_data = result;
-  assign rf_wr = valid_pipe[5] & (kind_pipe[5] == KIND_PROJ_B);
   assign rf_wr_addr = word_pipe[5][5:0];
 
   assign issue = s0_valid;

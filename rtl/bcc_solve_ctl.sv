@@ -206,9 +206,11 @@ module bcc_solve_ctl #(
   logic [5:0]  diag_col;
   logic        diag_issue;
   logic [4:1]  diag_pipe;
-  logic [63:0] diag_word;
+  logic signed [31:0] pivot_next;
   logic signed [31:0] pivot;
   logic        pivot_low;
+  logic        low_even;
+  logic        low_odd;
   logic        rsqrt_in;
   logic        rsqrt_out;
   logic [16:0] rsqrt_rm;
@@ -243,14 +245,18 @@ module bcc_solve_ctl #(
     end
   end
 
+  // both pivots of the word are compared with the floor as it is read
+  assign pivot_next = diag_col[0] ? ctl_rdata[31:0] : ctl_rdata[63:32];
+
   always_ff @(posedge sclk) begin
     if (diag_pipe[3]) begin
-      diag_word <= ctl_rdata;
+      pivot <= pivot_next;
+      low_even <= $signed(ctl_rdata[63:32]) < $signed(limit);
+      low_odd <= $signed(ctl_rdata[31:0]) < $signed(limit);
     end
   end
 
-  assign pivot = diag_col[0] ? diag_word[31:0] : diag_word[63:32];
-  assign pivot_low = $signed(pivot) < $signed(limit);
+  assign pivot_low = diag_col[0] ? low_odd : low_even;
   assign rsqrt_in = diag_pipe[4] & ~pivot_low;
 
   bcc_rsqrt u_rsqrt (
@@ -302,8 +308,9 @@ module bcc_solve_ctl #(
 
   // projection maximum for t
   logic [6:0]  scan_count;
-  logic [3:1]  scan_pipe;
+  logic [4:1]  scan_pipe;
   logic [31:0] largest;
+  logic [31:0] scan_max;
   logic        scan_done;
   logic signed [6:0] rhs_shift;
   logic [31:0] abs_i;
@@ -318,7 +325,7 @@ module bcc_solve_ctl #(
     if (rst || abort || state == S_IDLE) begin
       scan_pipe <= '0;
     end else begin
-      scan_pipe <= {scan_pipe[2:1], (state != S_IDLE) && !scan_count[6]};
+      scan_pipe <= {scan_pipe[3:1], (state != S_IDLE) && !scan_count[6]};
     end
   end
 
@@ -330,10 +337,14 @@ module bcc_solve_ctl #(
       if (!scan_count[6]) begin
         scan_count <= scan_count + 7'd1;
       end
-      if (scan_pipe[3] && abs_max > largest) begin
-        largest <= abs_max;
+      if (scan_pipe[4] && scan_max > largest) begin
+        largest <= scan_max;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    scan_max <= abs_max;
   end
 
   assign scan_done = scan_count[6] & ~(|scan_pipe);
