@@ -9,7 +9,8 @@ time-shared across the four panels of the unit.
 
 The block is one flat level, ``fillet_bcc``, on ASAP7 at 900 MHz. It is
 planned at about 52,000 placed cells and 13 SRAM macros. The first synthesis
-at four lanes gave 118,810 cells (run P2), 2.3 times the plan's estimate.
+at four lanes gave 118,810 cells (run P2), 2.3 times the plan's estimate,
+and 123,829 after the pipeline changes of run P3.
 
 Function
 --------
@@ -177,7 +178,7 @@ run records). The core is therefore sized from the measured area: 25,478 um2
 of cells and macros after synthesis, with about 15% more cells after scan,
 repair and the clock tree, needs about 60,000 um2 at 53%. It is 9,112 sites by
 456 rows (492.0 x 123.1 um, 60,581 um2) at 4:1, inside a 2.16 um ring. The
-placed design measures 48.5% (run P2); the clock tree and hold repair are
+placed design measures 49.7% (run P3); the clock tree and hold repair are
 expected to bring it toward 53%, which is checked on the routed layout.
 
 The long axis runs west to east in the order of the data flow. Each column

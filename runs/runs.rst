@@ -43,3 +43,14 @@ estimates.
      - 118,810
      - 48.5%
      - ``p2_resized_core.rst``
+   * - P3
+     - ``ca9100f``
+     - placement
+     - -328
+     - -176.1
+     - +19
+     - not routed
+     - not routed
+     - 123,829
+     - 49.7%
+     - ``p3_shorter_stages.rst``

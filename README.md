@@ -10,35 +10,35 @@ block, `fillet_bcc`, on ASAP7 at 900 MHz with 13 SRAM macros, built to a
 long-life grade (7% aging derate on top of OCV, 100 ps data and 60 ps clock
 transitions, SLVT capped at 25%).
 
-![Placed layout, run P2: macros dark, registers coloured by unit (lanes blue, solve red, correlator purple, codebook orange, weighting yellow), other logic grey](doc/images/placement.png)
+![Placed layout, run P3: macros dark, registers coloured by unit (lanes blue, solve red, correlator purple, codebook orange, weighting yellow), other logic grey](doc/images/placement.png)
 
 **State: not signed off.** The RTL is complete at full size and passes its
 bench, coverage and mutant bars. The flow stops at placement, where setup
-misses by 427 ps. Figures are from commit `e7e0941` (flow, run P2 in
-[runs/](runs/runs.rst)) and `0947e69` (bench, mutants and coverage).
+misses by 328 ps. Figures are from commit `ca9100f` (flow run P3 in
+[runs/](runs/runs.rst), and bench, mutants and coverage).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Beam cycles, four lanes | at most 536 | 536 | bench `workload`, `0947e69` |
-| Solve cycles, four lanes | under 28,000 | 27,175 | bench `workload`, `0947e69` |
+| Beam cycles, four lanes | at most 536 | 536 | bench `workload`, `ca9100f` |
+| Solve cycles, four lanes | under 28,000 | 27,175 | bench `workload`, `ca9100f` |
 | Bench runs | all pass | 8 of 8 | `signoff --only bench` |
 | Coverage, lines / branches | 90% / 90% | 98.1% / 96.8% | `signoff --only coverage` |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | `signoff --only mutants` |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | `signoff --only mutants` |
 | Solution error, workload | stated by the model | 3.2e-3 | `model/check_error.py` |
-| Cells after synthesis | plan 52,000 (ceiling 104,000) | 118,810 | run P2 |
-| Utilization | 53% on the routed layout | 48.5% at placement | run P2 |
-| Setup WNS at SS, derated | 0 (placement goal -55 ps) | -427 ps at placement | run P2 |
-| Hold at SS | 0 | -16 ps before repair | run P2 |
-| Constraints (`signoff --early`) | pass | pass | run P2 |
-| SLVT share | at most 25% | 0% at placement | run P2 |
+| Cells after synthesis | plan 52,000 (ceiling 104,000) | 123,829 | run P3 |
+| Utilization | 53% on the routed layout | 49.7% at placement | run P3 |
+| Setup WNS at SS, derated | 0 (placement goal -55 ps) | -328 ps at placement | run P3 |
+| Hold at SS | 0 | +19 ps before repair | run P3 |
+| Constraints (`signoff --early`) | pass | pass | run P3 |
+| SLVT share | at most 25% | 0% at placement | run P3 |
 | Max transition, core skew, IR drop, clock trunk layers, DRC, LVS | per the limits | not measured: no clock tree or routing yet | |
 
 Closed: the specification and reference model, the schedule proofs at three
 and four lanes, the full-size RTL at four lanes, the bench with the cycle
 goals, coverage and mutants, the constraints in both modes, scan stitching
 and the placed floorplan's own checks. Open: setup timing at placement
-(logic depth in the lane MAC and solve control, diagnosed in
-[runs/p2_resized_core.rst](runs/p2_resized_core.rst)), the clock tree,
+(adder depth in the lane MAC, accumulator and solve sums, diagnosed in
+[runs/p3_shorter_stages.rst](runs/p3_shorter_stages.rst)), the clock tree,
 routing, GDS and every layout and timing sign-off check, the hand-off views,
 and the project's own layout scripts. Every open item is listed in
 `signoff/pending`.
