@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 CONFIG := signoff/fillet_bcc.toml
 
-.PHONY: all tables vectors model bench ci early signoff views clean
+.PHONY: all tables vectors model bench ci early signoff clean
 
 all: signoff
 
@@ -22,8 +22,15 @@ bench:
 
 include flow/flow.mk
 
+PLACED_ODB := build/flow/results/asap7/fillet_bcc/base/3_place.odb
+
 early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+
+# The flow ends at placement for now, so every layout, timing and deck check
+# of the whole run reports the missing routed database (signoff/pending).
+signoff: place
+	signoff run $(CONFIG) --out build/signoff/fillet_bcc
 
 ci:
 	bash .ci/run
