@@ -4,7 +4,7 @@ PYTHON ?= python3
 CONFIG := signoff/fillet_bcc.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all tables vectors model bench latency ci early signoff own-checks own-checks-bad layout-checks-bad views clean
+.PHONY: all tables vectors model bench latency ci early signoff own-checks own-checks-bad layout-checks-bad views picture clean
 
 all: signoff
 
@@ -112,6 +112,12 @@ views: finish
 	LAYOUT_ODB=$(FINAL)/6_final.odb LAYOUT_SPEF=$(FINAL)/6_final.spef LAYOUT_OUT=$(VIEWS)/layout \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/layout_checks.tcl > $(VIEWS)/layout_checks.log 2>&1 || true
 	cp $(VIEWS)/layout/clock_wire_by_layer.csv $(VIEWS)/clock_wire_by_layer.csv
+
+# the routed layout picture of the README: the final report's whole-layout image (DRC markers as
+# white crosses), reduced with ImageMagick
+REPORTS := build/flow/reports/asap7/fillet_bcc/base
+picture: $(FINAL)/6_final.odb
+	convert $(REPORTS)/final_all.webp.png -resize 800x -colors 48 -strip doc/images/routed.png
 
 ci:
 	bash .ci/run

@@ -44,6 +44,15 @@ stage's own hook, at SS with placement parasitics:
      - -982 ps / -88.8 ns
      - -279 ps
 
+.. note::
+
+   The two ends of each latency range above are read at different corners:
+   ``report_clock_latency`` with both corners loaded gives the fast corner's
+   least arrival and the slow corner's greatest. At one corner, R3's core
+   sinks arrive from 894 to 1,179 ps at SS (285 ps) and from 471 to 649 ps
+   at FF (``r3_signoff.rst``, Clock latency: a correction). The spreads of
+   about 700 ps quoted on this page are therefore too large.
+
 The sample domain's fence keeps its tree local (183 ps of spread in R3
 against 535 in R2). The core spread comes from gates in series. Of the 248
 clock gates, 31 are gates that synthesis inferred on registers already behind

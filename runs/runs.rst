@@ -145,13 +145,24 @@ estimates.
      - not measured
      - ``r2_r3_full_pass.rst``
    * - R3
-     - ``e042298`` placed, ``615e998`` stages
-     - detailed routing, first round done
-     - -982 after the tree
-     - -88.8
-     - -279
+     - ``e042298`` placed, ``615e998`` tree and global route, ``3f908b7`` detailed route to GDS
+     - GDS and the whole sign-off run (SIGNOFF FAIL)
+     - -1,534 sign-off (reset pin bound); -982 after the tree
+     - -502.2 sign-off
+     - -557 sign-off
      - 67 edges after 15 rounds
-     - 35,418 markers after one round
+     - 34,687 router markers; 1,274 DRC beyond stock
      - 124,667
-     - 49.4% at placement
-     - ``r2_r3_full_pass.rst``
+     - 51.5% routed
+     - ``r2_r3_full_pass.rst``, ``r3_signoff.rst``
+   * - R4
+     - ``6f26a06`` synthesis, ``a5542a4`` tree
+     - global route
+     - -916 after the tree (reset pin bound)
+     - -57.6 after the tree
+     - -192 after the tree
+     - 21 edges after 15 rounds
+     - not routed
+     - 128,867
+     - not measured
+     - ``r4_clock_groups.rst``

@@ -34,6 +34,30 @@ from = ["core_rst_n", "smp_rst_n"]
 modes = ["func"]
 reason = "reset pins are asynchronous and pass through two-stage synchronizers"
 
+# the crossing resets: each domain's synchronized reset holds the other side of the crossings
+[[crossing]]
+scheme = "reset"
+from = ["u_core_rst.u_sync.q", "u_smp_rst.u_sync.q"]
+modes = ["func"]
+reason = "each side of a crossing is held in reset by the other side's reset synchronized into it (Specification, Clocks)"
+
+# the record and configuration handshakes: request, acknowledge and the held run and identity bits
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_beam_cdc.ack", "u_beam_cdc.req", "u_cfg_cdc.held_id", "u_cfg_cdc.run_held", "u_cfg_cdc.s_run"]
+reason = "handshake control bits, each through a two-stage synchronizer (Specification, Clocks)"
+
+# the data that the handshakes carry, held stable while the synchronized control bit changes
+[[crossing]]
+scheme = "qualified"
+from = ["u_beam_cdc.rec_yq", "u_beam_cdc.rec_yi", "u_beam_cdc.rec_ppeak", "u_beam_cdc.rec_id", "u_beam_cdc.rec_noise", "u_beam_cdc.rec_flags*", "u_beam_cdc.rec_seq"]
+reason = "beam record held in the sample domain and taken in the core domain under the gate that the synchronized request opens (Specification, Clocks)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.held_seed", "u_cfg_cdc.held_beams"]
+reason = "sweep settings held in the core domain and taken in the sample domain after the synchronized run bit (Specification, Clocks)"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -10,59 +10,72 @@ block, `fillet_bcc`, on ASAP7 at 900 MHz with 13 SRAM macros, built to a
 long-life grade (7% aging derate on top of OCV, 100 ps data and 60 ps clock
 transitions, SLVT capped at 25%).
 
-![Placed layout, run P9 (e042298): macros dark, registers coloured by unit (lanes blue, solve red, correlator and peak pick purple, codebook orange, weighting yellow, packet units and configuration registers at the east edge grey), other logic light grey](doc/images/placement.png)
+![Routed layout of run R3: macros as cyan blocks, supply straps olive, signal routing in the core; the white crosses are the detailed router's markers after its one round](doc/images/routed.png)
 
 **State: not signed off.** The RTL is complete at full size and passes its
 bench, coverage and mutant bars. The RTL was frozen at commit `59f54f2`: a
 later change to `rtl/` needs a reason from a report, a review or a failing
 test, and the one since (`30334a9`, the solve unit's final value registered)
-quotes a failing path. With the host interface fenced at the east edge, the
-sample domain fenced at the west edge for global placement and setup repair
-after legalization, placement of `e042298` is within 5.9 ps of the period at
-SS (run P9). The full pass of that placement (run R3) built the clock tree
-and the global route, and its detailed router finished one round with
-35,418 markers; fill, GDS and the whole sign-off run on the routed design
-have not been reached yet, so `make signoff` has not run end to end. Figures
-come from commit `aa4baf3` and earlier, each naming its run in
-[runs/](runs/runs.rst).
+quotes a failing path. Run R3 (placement `e042298`, detailed routing, fill
+and GDS with the flow of `3f908b7`) is the first layout taken to GDS, and
+`make signoff` ran on it end to end at `3f908b7`: SIGNOFF FAIL, with every
+check reporting. Seven checks could not read that layout's netlist (25 clock
+nets named like instances); they were run again on the same database with
+those nets renamed. The layout was routed with one detailed routing round and
+no timing repair after the clock tree, so routing, DRC, LVS, timing, clock
+and slew checks fail; the causes are in
+[runs/r3_signoff.rst](runs/r3_signoff.rst). Run R4 (`a5542a4`) changes the
+clock gates and balances the core clock groups, see
+[runs/r4_clock_groups.rst](runs/r4_clock_groups.rst). Figures below come from
+run R3 unless they name another run; the run table is
+[runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Beam cycles, four lanes | at most 536 | 536 | bench `workload`, `d369d15` |
-| Solve cycles, four lanes | under 28,000 | 27,571 | bench `workload`, `d369d15` |
+| Beam cycles, four lanes | at most 536 | 536 | sign-off bench, R3 run |
+| Solve cycles, four lanes | under 28,000 | 27,571 | sign-off bench, R3 run |
 | Diagonal read to first scaled element | at most 20 cycles | 19 | `scripts/rsqrt_latency.py`, `124184d` |
-| Bench items | all pass | 12 of 12 | `signoff --only lock,design,bench`, `d369d15` |
-| Coverage, lines / branches | 90% / 90% | 98.4% / 97.1% | `signoff --only coverage`, `21ab1e0` |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | `signoff --only mutants`, `21ab1e0` |
+| Bench items | all pass | 12 of 12 | sign-off bench, R3 run |
+| Coverage, lines / branches | 90% / 90% | 98.4% / 97.1% | sign-off coverage, R3 run |
+| Mutants, all / control | 85% / 70% | 90% (27 of 30) / 90% (18 of 20) | sign-off mutants, R3 run |
 | Solution error, workload | stated by the model | 3.2e-3 | `model/check_error.py` |
-| Cells after synthesis | plan 52,000 (ceiling 104,000) | 124,667 | run P9 |
-| Setup WNS at SS, derated, at placement | goal -55 ps | -5.9 ps, TNS -0.03 ns, 12 endpoints | run P9, `scripts/placed_paths.tcl` |
-| Hold at placement, SS | 0 | +18.7 ps | run P9, as above |
-| Setup WNS after the clock tree | 0 | -982 ps, TNS -88.8 ns (flow SDC, placement parasitics) | run R3 |
-| Hold after the clock tree | 0 | -279 ps (flow SDC, placement parasitics) | run R3 |
-| Core clock latency spread at SS | skew 80 ps | 471 to 1,179 ps | run R3, `report_clock_latency` |
-| Sample clock latency spread at SS | skew 80 ps | 156 to 339 ps | run R3, as above |
-| SLVT share | at most 25% | 0% | run P9, `check_floorplan` |
-| Utilization | 53% on the routed layout | 49.4% at placement | run P9, `check_floorplan` |
-| Global routing overflow | none | 67 edges after 15 rounds | run R3 |
-| Detailed routing | no markers | 35,418 markers after one round | run R3 |
-| Clock trunk layers | M6 and M7 only | restriction off | run R3 |
-| Max transition, clock transition, IR drop, DRC, LVS, antennas, sign-off timing | per the limits | not yet measured on run R3 | |
+| Cells after synthesis | plan 52,000 (ceiling 104,000) | 124,654 (R4: 128,867) | sign-off size, R3 run |
+| Setup, func, SS / TT / FF | 0 | -1.534 / -1.045 / -0.769 ns; 3,422 endpoints at SS | sign-off slack, R3 |
+| Hold, func, SS / TT / FF | 0 | -0.557 / -0.479 / -0.430 ns; 9,543 endpoints at SS | sign-off slack, R3 |
+| Setup and hold, shift, SS | 0 | -2.831 ns / -0.557 ns | sign-off slack, R3 |
+| Clock pin slew | 60 ps | 628 ps at TT, 505 pins over | sign-off clocks, R3 |
+| Core skew at SS with derates | 80 ps | 628 ps setup skew | `layout_checks`, R3 |
+| Core clock sinks at SS after the tree | | 894 to 1,179 ps (R3); 817 to 973 ps (R4) | placement parasitics, one corner |
+| Port register skew, core, SS | 55.6 ps | 68 ps | sign-off clocks, R3 |
+| Data slew | 100 ps | 10,714 pins over at SS, worst 2.44 ns | sign-off electrical, R3 |
+| Capacitance, fanout, port buffers | per Liberty and the SDC | pass | sign-off electrical, R3 |
+| Static IR drop at SS (estimate: typical-only SRAM models) | 2% | 2.72% VDD, 2.56% VSS | sign-off ir, R3 renamed |
+| Power at SS (estimate: typical-only SRAM models) | | 117.9 mW | sign-off power, R3 renamed |
+| DRC beyond a stock block | none | 1,274 markers in 18 rules | sign-off drc, R3 |
+| LVS | clean | 3,735 shorts, 0 opens | sign-off lvs, R3 |
+| Router markers | none | 34,687 after one round | sign-off routing, R3 |
+| Antennas | none | 0 | sign-off antenna, R3 |
+| Global routing overflow | none | 67 edges (R3); 21 edges (R4) | flow log |
+| SLVT share | at most 25% | 0% | `layout_checks`, R3 |
+| Utilization, routed | at most 53% | 51.5% | `layout_checks`, R3 |
+| Clock trunk layers | M6 and M7 only | not built: 26,174 um of trunk off M6/M7 | `layout_checks`, R3 |
+| Scan shift, every chain | no mismatch | pass, 8 chains, 17,865 flip-flops | `scan_shift`, R3 final netlist |
+| Four-state, control outputs after reset | none unknown | pass | `four_state` |
+| Equivalence, gate simulation, crossings, structure | pass | pass | sign-off, R3 renamed |
+| RTL against the layout | pass | 2,074 registers differ, not yet diagnosed | sign-off rtl, R3 renamed |
 
-Closed: the specification and reference model, the schedule proofs at three
-and four lanes, the full-size RTL at four lanes, the bench with the cycle
-goals, coverage and mutants, the constraints in both modes, scan stitching
-with folded chains, placement within the goal at SS with the floorplan's own
-checks passing, and the project's own scan-shift, four-state, layout and
-latency checks, each seen failing on its spoiled inputs. Open: the clock tree
-(inferred clock gates below the RTL's gates give two gated levels in series,
-about 700 ps of core latency spread, see
-[runs/r2_r3_full_pass.rst](runs/r2_r3_full_pass.rst)), setup and hold after
-the tree, global routing overflow, the detailed routing markers and the
-detailed router's memory (47 GB of the machine's 48), the clock
-trunk layer restriction, every layout, deck and sign-off timing check of the
-routed design, and the hand-off views. Every open item is listed in
-`signoff/pending`, together with the five surviving mutants.
+Closed: the specification and reference model, the schedule proofs, the
+full-size RTL at four lanes, the bench with the cycle goals, coverage and
+mutants, the constraints in both modes with every exception reasoned, scan
+stitching (the shift simulation passes on the routed netlist), the floorplan,
+taps, macros and power grid connectivity, antennas, equivalence with the
+synthesized netlist, gate-level simulation, crossings and structure, SLVT
+share and routed utilization. Open: timing repair after the clock tree and
+at global route, the clock tree (core skew, clock slew, the M6/M7 trunk),
+the reset pins' bound, detailed routing to convergence (routing, DRC, LVS),
+static IR drop at the register file, the `rtl` comparison, and the hand-off
+views. Every open item is in `signoff/pending` with its figure, together
+with the five surviving mutants.
 
 ## Tools
 
@@ -82,6 +95,7 @@ Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make model` | Schedule proof and solution error |
 | `make latency` | Reciprocal square root latency, diagonal read to first scaled element, in simulation, against 20 cycles |
 | `make vectors` | Regenerates `tb/vectors` from the model |
+| `make picture` | The routed layout picture of this page, from the final report's image (ImageMagick) |
 | `make -f flow/flow.mk place` | Synthesis, floorplan and placement into `build/flow` (also `cts`, `route`, `finish`) |
 | `make -f flow/flow.mk check-floorplan-bad` | Shows the floorplan check failing on five spoiled databases |
 | `make own-checks-bad`, `make layout-checks-bad` | Show the own checks failing on their spoiled inputs |
