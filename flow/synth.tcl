@@ -21,7 +21,18 @@ techmap -map $::env(LATCH_MAP_FILE)
 # shifts with its clock running. Gates that the RTL instantiates keep the SE net that the RTL gave them.
 set gate_cell $::env(CLOCK_GATE_CELL)
 set rtl_gates [tee -q -s result.string select -list t:$gate_cell]
+# Only registers on an ungated clock get an inferred gate. A register behind one of the RTL's own
+# gates would otherwise get a second gate in series, and the tree builder cannot balance two gated
+# levels against one: in run R3, 31 such gates spread core clock arrivals over about 700 ps.
+# clockgate works on whole modules only, so the enables of the other registers are first turned
+# into feedback multiplexers, which it passes over.
+select -set ungated_regs w:core_clk w:smp_clk %u %co1:+\[C,CLK\]
+dffunmap -ce-only t:* @ungated_regs %d
 clockgate -pos $gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_REGISTERS)
+set nested_gates [tee -q -s result.string select -list t:$gate_cell w:core_clk w:smp_clk %u %co1:+\[CLK\] t:$gate_cell %i %d]
+if { [llength $nested_gates] > 0 } {
+  error "clock gates behind another gate: $nested_gates"
+}
 set inferred_gates {}
 foreach gate [tee -q -s result.string select -list t:$gate_cell] {
   if { [lsearch -exact $rtl_gates $gate] < 0 } {
