@@ -84,7 +84,8 @@ foreach entry $::macro_clock_pins {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block [$buffer getName]]
+    # A net named like an instance makes its SPEF nodes (net:N) read as that instance's pins.
+    set net [odb::dbNet_create $block [$buffer getName]_out]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
   }
@@ -100,6 +101,12 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# core clock groups brought to a common arrival (cts_balance.tcl)
+source $::env(FLOW_DIR)/cts_balance.tcl
+cts_balance::run 0.75
+detailed_placement
 estimate_parasitics -placement
 report_clock_latency -clock core_clk
 report_clock_latency -clock smp_clk
