@@ -73,8 +73,8 @@ synthesized netlist, gate-level simulation, crossings and structure, SLVT
 share and routed utilization. Open: timing repair after the clock tree and
 at global route, the clock tree (core skew, clock slew, the M6/M7 trunk),
 the reset pins' bound, detailed routing to convergence (routing, DRC, LVS),
-static IR drop at the register file, the `rtl` comparison, and the hand-off
-views. Every open item is in `signoff/pending` with its figure, together
+static IR drop at the register file, the `rtl` comparison, and hand-off
+views of a passing layout (`make views` ran on R3). Every open item is in `signoff/pending` with its figure, together
 with the five surviving mutants.
 
 ## Tools
