@@ -96,9 +96,13 @@ The figures the run recorded are in ``runs/signoff.csv``.
 The worst setup endpoint in every mode is the core reset pin's bound
 (``core_rst_n`` to the first stage of its synchronizer). The bound is
 ``set_max_delay 1.111 -ignore_clock_latency``, and the pin's input budget
-counts from the mean clock arrival by a reference pin, whose latency (1.15 ns
-at SS) the bound does not remove. This is the item ``reset_pin_bound`` of the
-pending list.
+counts from the mean clock arrival by a reference pin, whose latency the
+bound does not remove. So the mean core latency, the 560 ps budget and the
+path inside the block must together stay within 1,111 ps. R3's mean latency
+is 1.15 ns at SS, twice what the bound leaves; a tree of 300 to 400 ps, as
+the kit's notes give for this size, would leave the path about 200 ps. The
+fix is the shorter tree, not the constraint. This is the item
+``reset_pin_bound`` of the pending list.
 
 The seven checks again, on a renamed database
 ---------------------------------------------
@@ -244,8 +248,9 @@ Violation classes and where they come from
        launching registers sit on the ungated tree, which the tree builder
        made about 100 ps later than the gated ones. No repair ran after the
        tree or at global route. Fix: group balancing after the tree
-       (``flow/cts_balance.tcl``, run R4), repair after the tree, and the
-       reset bound read from the pin.
+       (``flow/cts_balance.tcl``, run R4), repair after the tree, and a tree
+       of 300 to 400 ps in place of about 1 ns, which the reset bound
+       needs.
    * - Hold
      - -0.557 ns func SS; 9,543 endpoints
      - Scan shift paths between neighbours on different clock groups, and
