@@ -56,8 +56,9 @@ The figures the run recorded are in ``runs/signoff.csv``.
        exceptions, record
      - pass
      - their items all pass; they failed only on their pending rows, now
-       removed. Taps within 12.4 um; the grid fed and connected; no antenna
-       violation; 10 exceptions, each with a reason
+       removed. Taps within 12.4 um; the grid fed and connected; 10
+       exceptions, each with a reason. Antenna has nothing to judge: the
+       command has no antenna rules for this kit (N/A in run R4's sign-off)
    * - gatesim, equiv, rtl, structure, crossings, power, ir
      - error, then see below
      - the netlist written from the layout declared 25 nets with the names

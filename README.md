@@ -54,7 +54,7 @@ run R3 unless they name another run; the run table is
 | DRC beyond a stock block | none | 1,274 markers in 18 rules | sign-off drc, R3 |
 | LVS | clean | 3,735 shorts, 0 opens | sign-off lvs, R3 |
 | Router markers | none | 34,687 after one round | sign-off routing, R3 |
-| Antennas | none | 0 | sign-off antenna, R3 |
+| Antennas | none | not judged: the sign-off command has no antenna rules for this kit (N/A), and the kit's LEF has none for the flow's check | sign-off antenna, R4 run |
 | Global routing overflow | none | 67 edges (R3); 21 edges (R4) | flow log |
 | SLVT share | at most 25% | 0% | `layout_checks`, R3 |
 | Utilization, routed | at most 53% | 51.5% | `layout_checks`, R3 |
@@ -68,7 +68,7 @@ Closed: the specification and reference model, the schedule proofs, the
 full-size RTL at four lanes, the bench with the cycle goals, coverage and
 mutants, the constraints in both modes with every exception reasoned, scan
 stitching (the shift simulation passes on the routed netlist), the floorplan,
-taps, macros and power grid connectivity, antennas, equivalence with the
+taps, macros and power grid connectivity, equivalence with the
 synthesized netlist, gate-level simulation, crossings and structure, SLVT
 share and routed utilization. Open: timing repair after the clock tree and
 at global route, the clock tree (core skew, clock slew, the M6/M7 trunk),
