@@ -71,11 +71,14 @@ The figures the run recorded are in ``runs/signoff.csv``.
    * - drc
      - fail
      - 1,274 markers in 18 rules that stock blocks do not have (table
-       below); 84,286 markers in rules that stock blocks also have; the GDS
-       matches the database
+       below); 84,286 markers in 16 rules that stock blocks also have; the
+       deck ran on 130 of the die's 650 windows, a sample; the GDS matches
+       the database
    * - lvs
      - fail
-     - 3,735 shorts, 0 opens; wells, devices and port labels pass
+     - 3,735 shorts, 0 opens; wells, devices and port labels pass. The
+       kit has no LVS deck: the command traces the GDS's metal and vias to
+       the cells' pins and extracts no device
    * - parasitics
      - fail
      - 25 of 143,415 nets without parasitics: the same 25 macro clock nets
@@ -176,7 +179,9 @@ converged result; many are against VDD and VSS (followpin and strap ends).
 DRC by rule
 -----------
 
-From the sign-off deck, only rules that stock blocks have no marker of:
+From the sign-off deck, which ran on 130 of the die's 650 windows (a
+sample; ``--seed`` draws others), only rules that stock blocks have no marker
+of:
 
 .. code-block:: text
 
@@ -268,7 +273,8 @@ Violation classes and where they come from
        R4's balancing and a shorter tree.
    * - Data slew
      - 10,714 pins over 100 ps, worst 2.44 ns
-     - No repair after the tree; the worst are the reset fan-out.
+     - No repair after the tree. In R4 the worst is the ``scan_mode`` port's
+       net, 16 loads driven straight from the port across the die.
    * - Port register skew
      - 68 ps against 55.6 (core, SS)
      - Port registers on different groups; follows the spread.

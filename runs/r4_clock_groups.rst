@@ -92,4 +92,113 @@ Global routing
     R3  Total  8065953  2324643  28.82%  6 / 4 / 67    wirelength 1612315 um
     R4  Total  8066185  2300132  28.52%  3 / 2 / 21    wirelength 1603388 um
 
-Detailed routing, fill and GDS of R4 had not finished when this was committed.
+Detailed routing, fill and GDS
+------------------------------
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 50953.
+    [INFO DRT-0267] cpu time = 05:01:30, elapsed time = 00:40:07, memory = 46328.29 (MB), peak = 47574.20 (MB)
+    5_2_route                       3276          47574
+
+One round at 8 threads took 55 minutes with pin access, at a peak of 47.6 GB
+of the machine's 48: no second router or large job can run beside it.
+
+The sign-off run
+----------------
+
+``make signoff`` at ``3d56434`` (the flow of ``a5542a4``) with 13 cores:
+SIGNOFF OPEN, 20 checks passed, everything that fails is on the pending
+list, and no check failed to run.
+
+.. code-block:: text
+
+    SIGNOFF OPEN fillet_bcc (not signed off): 20 passed; open: rtl, routing, ir, drc, lvs, slack, clocks,
+      electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: synth_cells=1.2885e+05 cell_area_um2=20567 wire_length_um=1.3381e+06 power_mw=119.23
+      setup_slack_ns=-2.7668 hold_slack_ns=-0.45567
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - R4
+     - R3
+   * - Setup func SS / TT / FF (ns)
+     - -1.439 / -0.983 / -0.721
+     - -1.534 / -1.045 / -0.769
+   * - Setup endpoints missing, func SS
+     - 3,386, 459.4 ns in all
+     - 3,422, 502.2 ns in all
+   * - Hold func SS / TT / FF (ns)
+     - -0.456 / -0.411 / -0.385
+     - -0.557 / -0.479 / -0.430
+   * - Hold endpoints missing, func SS
+     - 9,415
+     - 9,543
+   * - Clock pin slew at TT
+     - 554 ps, 424 pins over 60 ps
+     - 628 ps, 505 pins
+   * - Core port register skew, SS
+     - 75 ps (71 of 149 over 55.6)
+     - 68 ps (68 of 147)
+   * - Data slew at SS
+     - 9,796 pins over 100 ps, worst 4.35 ns
+     - 10,714 pins, worst 2.44 ns
+   * - Router markers / shorts
+     - 35,870 / 7,464
+     - 34,687 / 7,072
+   * - DRC beyond a stock block (130 of 650 windows)
+     - 1,451 in 16 rules
+     - 1,274 in 18 rules
+   * - LVS shorts
+     - 3,687
+     - 3,735
+   * - IR drop VDD / VSS (estimate)
+     - 2.72% / 2.56%
+     - 2.72% / 2.56%
+   * - Power at SS (estimate)
+     - 119.2 mW
+     - 117.9 mW
+   * - Core skew with derates (own check)
+     - 604 ps
+     - 628 ps
+   * - Clock slew, own check, SS
+     - 863 core pins over 60 ps, worst 652 ps at ``clkbuf_0_u_lane_array.u_solve.sclk/A``
+     - 985 pins, worst 708 ps
+   * - Routed utilization / SLVT
+     - 52.1% / 0%
+     - 51.5% / 0%
+
+The balancing gained about 100 ps of hold and a little setup; the clock
+still arrives about 1 ns after the pin. The worst clock slew is now at the
+input of the solve unit's first tree buffer, which its gate drives over a
+long wire, and the worst data slew (4.35 ns at ``_122048_/A1``) is on the
+``scan_mode`` port's net, 16 loads driven straight from the port. ``make own-checks`` passed the scan shift (8 chains) and
+the four-state check on R4's routed netlist.
+
+Trial R5: the tree without latency balancing
+--------------------------------------------
+
+R4's placement was taken through the tree stage again with the tree
+builder's latency balancing off (``CTS_ARGS`` with ``-no_insertion_delay``,
+not committed), to see how long the tree is without its delay chains:
+
+.. code-block:: text
+
+    cts_balance: before: 16393 core sinks in 205 groups, 432.6 to 992.3 ps at SS, median 643.2
+    cts_balance: latest sinks 902.7 ps (from 856.3, median 879.7), 1604 sinks, u_lane_array.u_solve.u_solve_icg.u_cell
+    cts_balance: latest sinks 762.7 ps (from 727.5, median 734.8), 1199 sinks, u_lane_array.g_lane\[3\].u_lane.u_icg.u_cell
+    cts_balance: 0 buffers inserted
+    after the tree: setup -647 ps, TNS -27.8 ns, hold -502 ps (flow SDC, placement parasitics)
+
+The 1,604 registers behind the solve unit's single gate arrive at 856 to
+903 ps even without any delay buffer, and the lanes' at 700 to 763 ps, while
+the ungated registers arrive from 433 ps. The balancing script raised
+nothing, because its cap (the ungated group's latest sink) was below every
+late group. So the depth of the big gated subtrees sets the latency: a
+balanced tree cannot be shorter than the solve unit's gated branch, about
+880 ps at SS. Splitting that gate (and the lanes') into several gates near
+their registers, each with a shallow subtree, is the next step for the tree;
+the reset pins' bound needs the mean latency under about 350 ps.

@@ -156,13 +156,13 @@ estimates.
      - 51.5% routed
      - ``r2_r3_full_pass.rst``, ``r3_signoff.rst``
    * - R4
-     - ``6f26a06`` synthesis, ``a5542a4`` tree
-     - global route
-     - -916 after the tree (reset pin bound)
-     - -57.6 after the tree
-     - -192 after the tree
+     - ``6f26a06`` synthesis, ``a5542a4`` tree, sign-off at ``3d56434``
+     - GDS and the whole sign-off run (SIGNOFF OPEN)
+     - -1,439 sign-off (reset pin bound); -916 after the tree
+     - -459.4 sign-off
+     - -456 sign-off
      - 21 edges after 15 rounds
-     - not routed
-     - 128,867
-     - not measured
+     - 35,870 router markers; 1,451 DRC beyond stock
+     - 128,854
+     - 52.1% routed
      - ``r4_clock_groups.rst``

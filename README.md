@@ -16,66 +16,73 @@ transitions, SLVT capped at 25%).
 bench, coverage and mutant bars. The RTL was frozen at commit `59f54f2`: a
 later change to `rtl/` needs a reason from a report, a review or a failing
 test, and the one since (`30334a9`, the solve unit's final value registered)
-quotes a failing path. Run R3 (placement `e042298`, detailed routing, fill
-and GDS with the flow of `3f908b7`) is the first layout taken to GDS, and
-`make signoff` ran on it end to end at `3f908b7`: SIGNOFF FAIL, with every
-check reporting. Seven checks could not read that layout's netlist (25 clock
-nets named like instances); they were run again on the same database with
-those nets renamed. The layout was routed with one detailed routing round and
-no timing repair after the clock tree, so routing, DRC, LVS, timing, clock
-and slew checks fail; the causes are in
-[runs/r3_signoff.rst](runs/r3_signoff.rst). Run R4 (`a5542a4`) changes the
-clock gates and balances the core clock groups, see
-[runs/r4_clock_groups.rst](runs/r4_clock_groups.rst). Figures below come from
-run R3 unless they name another run; the run table is
-[runs/runs.rst](runs/runs.rst).
+quotes a failing path. The design has been taken to GDS twice and `make
+signoff` has run end to end on both, each SIGNOFF FAIL with every check
+reporting. R4's verdict is SIGNOFF OPEN: everything that fails is on the
+pending list.
 
-| Target | Specification | Measured | Where |
-|---|---|---|---|
-| Beam cycles, four lanes | at most 536 | 536 | sign-off bench, R3 run |
-| Solve cycles, four lanes | under 28,000 | 27,571 | sign-off bench, R3 run |
-| Diagonal read to first scaled element | at most 20 cycles | 19 | `scripts/rsqrt_latency.py`, `124184d` |
-| Bench items | all pass | 12 of 12 | sign-off bench, R3 run |
-| Coverage, lines / branches | 90% / 90% | 98.4% / 97.1% | sign-off coverage, R3 run |
-| Mutants, all / control | 85% / 70% | 90% (27 of 30) / 90% (18 of 20) | sign-off mutants, R3 run |
-| Solution error, workload | stated by the model | 3.2e-3 | `model/check_error.py` |
-| Cells after synthesis | plan 52,000 (ceiling 104,000) | 124,654 (R4: 128,867) | sign-off size, R3 run |
-| Setup, func, SS / TT / FF | 0 | -1.534 / -1.045 / -0.769 ns; 3,422 endpoints at SS | sign-off slack, R3 |
-| Hold, func, SS / TT / FF | 0 | -0.557 / -0.479 / -0.430 ns; 9,543 endpoints at SS | sign-off slack, R3 |
-| Setup and hold, shift, SS | 0 | -2.831 ns / -0.557 ns | sign-off slack, R3 |
-| Clock pin slew | 60 ps | 628 ps at TT, 505 pins over | sign-off clocks, R3 |
-| Core skew at SS with derates | 80 ps | 628 ps setup skew | `layout_checks`, R3 |
-| Core clock sinks at SS after the tree | | 894 to 1,179 ps (R3); 817 to 973 ps (R4) | placement parasitics, one corner |
-| Port register skew, core, SS | 55.6 ps | 68 ps | sign-off clocks, R3 |
-| Data slew | 100 ps | 10,714 pins over at SS, worst 2.44 ns | sign-off electrical, R3 |
-| Capacitance, fanout, port buffers | per Liberty and the SDC | pass | sign-off electrical, R3 |
-| Static IR drop at SS (estimate: typical-only SRAM models) | 2% | 2.72% VDD, 2.56% VSS | sign-off ir, R3 renamed |
-| Power at SS (estimate: typical-only SRAM models) | | 117.9 mW | sign-off power, R3 renamed |
-| DRC beyond a stock block | none | 1,274 markers in 18 rules | sign-off drc, R3 |
-| LVS | clean | 3,735 shorts, 0 opens | sign-off lvs, R3 |
-| Router markers | none | 34,687 after one round | sign-off routing, R3 |
-| Antennas | none | not judged: the sign-off command has no antenna rules for this kit (N/A), and the kit's LEF has none for the flow's check | sign-off antenna, R4 run |
-| Global routing overflow | none | 67 edges (R3); 21 edges (R4) | flow log |
-| SLVT share | at most 25% | 0% | `layout_checks`, R3 |
-| Utilization, routed | at most 53% | 51.5% | `layout_checks`, R3 |
-| Clock trunk layers | M6 and M7 only | not built: 26,174 um of trunk off M6/M7 | `layout_checks`, R3 |
-| Scan shift, every chain | no mismatch | pass, 8 chains, 17,865 flip-flops | `scan_shift`, R3 final netlist |
-| Four-state, control outputs after reset | none unknown | pass | `four_state` |
-| Equivalence, gate simulation, crossings, structure | pass | pass | sign-off, R3 renamed |
-| RTL against the layout | pass | 2,074 registers differ, not yet diagnosed | sign-off rtl, R3 renamed |
+* Run R4, the flow of this branch (synthesis `6f26a06`, clock tree
+  `a5542a4`; sign-off at `3d56434`): inferred clock gates only at the root,
+  the core clock groups balanced after the tree. Record:
+  [runs/r4_clock_groups.rst](runs/r4_clock_groups.rst).
+* Run R3, the flow of `3f908b7`, on which seven checks first could not read
+  the netlist (25 clock nets named like instances) and were run again on a
+  renamed database. Record: [runs/r3_signoff.rst](runs/r3_signoff.rst).
+
+Both were routed with one detailed routing round and no timing repair after
+the clock tree, so routing, DRC, LVS, timing, clock and slew checks fail;
+the records say what each class is and where it comes from. The run table is
+[runs/runs.rst](runs/runs.rst); the picture above is R3's routed layout.
+
+| Target | Specification | R4 | R3 | Where |
+|---|---|---|---|---|
+| Beam cycles, four lanes | at most 536 | 536 | 536 | sign-off bench |
+| Solve cycles, four lanes | under 28,000 | 27,571 | 27,571 | sign-off bench |
+| Diagonal read to first scaled element | at most 20 cycles | 19 (`124184d`) | | `scripts/rsqrt_latency.py` |
+| Bench items | all pass | 12 of 12 | 12 of 12 | sign-off bench |
+| Coverage, lines / branches | 90% / 90% | 98.4% / 97.1% | 98.4% / 97.1% | sign-off coverage |
+| Mutants, all / control | 85% / 70% | 90% / 90% | 90% / 90% | sign-off mutants |
+| Solution error, workload | stated by the model | 3.2e-3 | | `model/check_error.py` |
+| Cells after synthesis | plan 52,000 (ceiling 104,000 in the lock) | 128,854 | 124,654 | sign-off size |
+| Setup, func, SS / TT / FF | 0 | -1.439 / -0.983 / -0.721 ns | -1.534 / -1.045 / -0.769 ns | sign-off slack |
+| Setup endpoints missing, func SS | 0 | 3,386 (459 ns in all) | 3,422 (502 ns) | sign-off slack |
+| Hold, func, SS / TT / FF | 0 | -0.456 / -0.411 / -0.385 ns | -0.557 / -0.479 / -0.430 ns | sign-off slack |
+| Hold endpoints missing, func SS | 0 | 9,415 | 9,543 | sign-off slack |
+| Clock pin slew at TT | 60 ps | 554 ps, 424 pins over | 628 ps, 505 pins over | sign-off clocks |
+| Port register skew, core, SS | 55.6 ps | 75 ps | 68 ps | sign-off clocks |
+| Core skew at SS with derates | 80 ps | 604 ps | 628 ps | `layout_checks` |
+| Core clock sinks at SS after the tree | | 817 to 973 ps | 894 to 1,179 ps | placement parasitics, one corner |
+| Data slew at SS | 100 ps | 9,796 pins over, worst 4.35 ns | 10,714 pins over, worst 2.44 ns | sign-off electrical |
+| Capacitance, port buffers | per Liberty and the SDC | pass | pass | sign-off electrical |
+| Static IR drop at SS (estimate: typical-only SRAM models) | 2% | 2.72% VDD, 2.56% VSS | 2.72% VDD, 2.56% VSS | sign-off ir |
+| Power at SS (estimate: typical-only SRAM models) | | 119.2 mW | 117.9 mW | sign-off power |
+| DRC beyond a stock block (130 of 650 windows) | none | 1,451 markers in 16 rules | 1,274 markers in 18 rules | sign-off drc |
+| LVS (metal traced to cell pins; no device deck) | clean | 3,687 shorts, 0 opens | 3,735 shorts, 0 opens | sign-off lvs |
+| Router markers | none | 35,870 after one round; 7,464 shorts | 34,687 after one round; 7,072 shorts | sign-off routing |
+| Antennas | none | not judged: no antenna rules for this kit in the command or the kit's LEF (N/A) | | sign-off antenna |
+| Global routing overflow | none | 21 edges | 67 edges | flow log |
+| SLVT share | at most 25% | 0% | 0% | `layout_checks` |
+| Utilization, routed | at most 53% | 52.1% | 51.5% | `layout_checks` |
+| Clock trunk layers | M6 and M7 only | not built | not built | `layout_checks` |
+| Scan shift, every chain | no mismatch | pass, 8 chains, 17,865 flip-flops | pass | `scan_shift` on the final netlist |
+| Four-state, control outputs after reset | none unknown | pass | pass | `four_state` |
+| Equivalence, gate simulation, crossings, structure | pass | pass | pass (renamed database) | sign-off |
+| RTL against the layout | pass | 2,074 registers differ | 2,074 registers differ | sign-off rtl, not yet diagnosed |
 
 Closed: the specification and reference model, the schedule proofs, the
 full-size RTL at four lanes, the bench with the cycle goals, coverage and
-mutants, the constraints in both modes with every exception reasoned, scan
-stitching (the shift simulation passes on the routed netlist), the floorplan,
-taps, macros and power grid connectivity, equivalence with the
-synthesized netlist, gate-level simulation, crossings and structure, SLVT
-share and routed utilization. Open: timing repair after the clock tree and
-at global route, the clock tree (core skew, clock slew, the M6/M7 trunk),
-the reset pins' bound, detailed routing to convergence (routing, DRC, LVS),
-static IR drop at the register file, the `rtl` comparison, and hand-off
-views of a passing layout (`make views` ran on R3). Every open item is in `signoff/pending` with its figure, together
-with the five surviving mutants.
+mutants, the constraints in both modes with every exception reasoned and
+every crossing listed, scan stitching (the shift simulation passes on the
+routed netlist), the floorplan, taps, macros and power grid connectivity,
+equivalence with the synthesized netlist, gate-level simulation, crossings
+and structure, power, SLVT share and routed utilization. Open: timing repair
+after the clock tree and at global route, the clock tree (its latency of
+about 1 ns, core skew, clock slew, the M6/M7 trunk), the reset pins' bound
+that the long tree breaks, detailed routing to convergence (routing, DRC,
+LVS), static IR drop at the register file, the `rtl` comparison, and
+hand-off views of a passing layout (`make views` ran on R3). Every open item
+is in `signoff/pending` with its figure, together with the five surviving
+mutants.
 
 ## Tools
 
