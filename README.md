@@ -17,11 +17,12 @@ bench, coverage and mutant bars. The RTL was frozen at commit `59f54f2`: a
 later change to `rtl/` needs a reason from a report, a review or a failing
 test, and the one since (`30334a9`, the solve unit's final value registered)
 quotes a failing path. The design has been taken to GDS twice and `make
-signoff` has run end to end on both, each SIGNOFF FAIL with every check
-reporting. R4's verdict is SIGNOFF OPEN: everything that fails is on the
-pending list.
+signoff` has run end to end on both with every check reporting. R3's verdict
+was SIGNOFF FAIL (seven checks could not run, and pending rows named checks
+that passed); R4's is SIGNOFF OPEN: everything that fails is on the pending
+list, none of it signed off.
 
-* Run R4, the flow of this branch (synthesis `6f26a06`, clock tree
+* Run R4, the flow now on main (synthesis `6f26a06`, clock tree
   `a5542a4`; sign-off at `3d56434`): inferred clock gates only at the root,
   the core clock groups balanced after the tree. Record:
   [runs/r4_clock_groups.rst](runs/r4_clock_groups.rst).
