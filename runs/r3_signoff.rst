@@ -190,10 +190,11 @@ of:
     M6.AUX.3 6     M6.S.1 6     V3.S.1 4    M6.S.2 2    M7.S.1 2
     V6.W.1 2       M2.S.6 1     V3.W.1 1                  total 1274
 
-Most sit in one cluster at x = 278 to 285 um, y = 68 to 78 um, and in a
-second around (317, 68 to 84) um: the same places as the router's shorts and
-cut spacing against the supply straps. They are unfinished routing, not a
-rule the flow cannot meet.
+1,199 of the 1,274 lie between x = 150 and 400 um, over the lanes and the
+solve unit, where the router's markers are densest; no 10 um square holds
+more than 67. They are taken to be unfinished routing rather than a rule the
+flow cannot meet, since the router stopped after its first round; that has
+not been shown by a converged route.
 
 The project's own checks
 ------------------------
@@ -283,7 +284,8 @@ Violation classes and where they come from
      - One detailed routing round of dozens.
    * - DRC beyond stock
      - 1,274 in 18 rules
-     - The same unfinished routing in two clusters.
+     - Spread over the logic where the router's markers are; taken to be
+       the same unfinished routing.
    * - LVS shorts
      - 3,735
      - The router's shorts.
