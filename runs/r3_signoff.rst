@@ -265,9 +265,12 @@ Violation classes and where they come from
        spread (R4), then hold repair after the tree.
    * - Clock slew
      - 628 ps at TT (sign-off), 505 pins
-     - Macro clock branches (BUFx12f every 44 um from a leaf) with their
-       parasitics misread, and leaf nets that the router left long. Fix:
-       the renamed nets (done in the hooks), then the branch spacing.
+     - The own check's worst (708 ps) is at a macro clock branch, whose
+       parasitics were misread; the sign-off worst (a Gram bank register's
+       clock pin) was not traced in R3. In R4 the worst is a clock gate
+       placed 159 um from its tree's first buffer (``r4_clock_groups.rst``).
+       Fix: the renamed nets (done in the hooks), and gates placed at their
+       trees.
    * - Core skew
      - 628 ps setup skew with derates (own check)
      - Spread between clock groups plus derates on 1 ns of latency. Fix:

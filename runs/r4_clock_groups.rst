@@ -173,8 +173,9 @@ list, and no check failed to run.
 
 The balancing gained about 100 ps of hold and a little setup; the clock
 still arrives about 1 ns after the pin. The worst clock slew is now at the
-input of the solve unit's first tree buffer, which its gate drives over a
-long wire, and the worst data slew (4.35 ns at ``_122048_/A1``) is on the
+input of the solve unit's first tree buffer: the solve unit's gate stands at
+x = 464 um, by the east edge, and drives that buffer at x = 305 um over
+159 um of wire, and the worst data slew (4.35 ns at ``_122048_/A1``) is on the
 ``scan_mode`` port's net, 16 loads driven straight from the port. ``make own-checks`` passed the scan shift (8 chains) and
 the four-state check on R4's routed netlist.
 
