@@ -37,6 +37,40 @@ foreach inst [$block getInsts] {
 }
 puts "cts_pre: $gates clock gates sized to $::env(CTS_GATE_CELL)"
 
+# clock gates at their registers
+# Placement puts a gate near its enable logic; the solve unit's gate stood 159 um east of its
+# tree's first buffer in run R4, which gave 652 ps of slew there. Each gate moves to the median
+# position of the cells that its output clocks.
+set moved 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if { [llength $xs] == 0 } {
+    continue
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set mid [expr {[llength $xs] / 2}]
+  $inst setLocation [lindex $xs $mid] [lindex $ys $mid]
+  incr moved
+}
+detailed_placement
+puts "cts_pre: $moved clock gates moved to the median of their registers"
+
 # core clock trunk
 # core_clk enters at the east edge and runs unbranched through evenly spaced repeaters to one
 # buffer in the middle of the core domain, which feeds the tree both ways. The core domain starts
