@@ -203,3 +203,22 @@ balanced tree cannot be shorter than the solve unit's gated branch, about
 880 ps at SS. Splitting that gate (and the lanes') into several gates near
 their registers, each with a shallow subtree, is the next step for the tree;
 the reset pins' bound needs the mean latency under about 350 ps.
+
+Trial R5b: clock gates at their registers
+-----------------------------------------
+
+``flow/cts_pre.tcl`` now moves each clock gate to the median position of the
+cells its output clocks before the tree is built (``70102ce``). On R4's
+placement, tree stage only, flow SDC and placement parasitics:
+
+.. code-block:: text
+
+    cts_pre: 217 clock gates moved to the median of their registers
+    cts_balance: before: 16393 core sinks in 205 groups, 755.2 to 979.1 ps at SS, median 859.3
+    cts_balance: after: 16393 core sinks in 205 groups, 791.3 to 979.1 ps at SS, median 928.0
+    after the tree: setup -910 ps, TNS -43.1 ns, hold -169 ps   (R4: -916 ps, -57.6 ns, -192 ps)
+
+The latest groups are now the solve unit's small entry groups at about
+975 ps. The latency stays near 1 ns, since the tree builder's delay chains
+still set it. This change is on main but has not been routed or signed off;
+the README's R4 figures are from ``a5542a4``.

@@ -26,6 +26,9 @@ list, none of it signed off.
   `a5542a4`; sign-off at `3d56434`): inferred clock gates only at the root,
   the core clock groups balanced after the tree. Record:
   [runs/r4_clock_groups.rst](runs/r4_clock_groups.rst).
+* Since R4, the clock gates are moved to their registers before the tree
+  (`70102ce`); on R4's placement that gave setup TNS -43.1 ns and hold
+  -169 ps after the tree against -57.6 ns and -192 ps, not yet routed.
 * Run R3, the flow of `3f908b7`, on which seven checks first could not read
   the netlist (25 clock nets named like instances) and were run again on a
   renamed database. Record: [runs/r3_signoff.rst](runs/r3_signoff.rst).
