@@ -22,7 +22,7 @@ was SIGNOFF FAIL (seven checks could not run, and pending rows named checks
 that passed); R4's is SIGNOFF OPEN: everything that fails is on the pending
 list, none of it signed off.
 
-* Run R4, the flow now on main (synthesis `6f26a06`, clock tree
+* Run R4, the flow of `a5542a4` (synthesis `6f26a06`, clock tree
   `a5542a4`; sign-off at `3d56434`): inferred clock gates only at the root,
   the core clock groups balanced after the tree. Record:
   [runs/r4_clock_groups.rst](runs/r4_clock_groups.rst).
