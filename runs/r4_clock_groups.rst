@@ -222,3 +222,22 @@ The latest groups are now the solve unit's small entry groups at about
 975 ps. The latency stays near 1 ns, since the tree builder's delay chains
 still set it. This change is on main but has not been routed or signed off;
 the README's R4 figures are from ``a5542a4``.
+
+Trial R5c: hold repair after the tree
+-------------------------------------
+
+The same tree as R5b with ``CTS_REPAIR_HOLD = 1`` (``repair_timing -hold``,
+20 ps margin, both corners loaded), stopped by hand after 29 minutes:
+
+.. code-block:: text
+
+    [INFO RSZ-0046] Found 23060 endpoints with hold violations.
+    Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS       | Endpoint
+            0 |       0 |       0 |            0 |    +0.0% | -169.291 | -370912.250 | u_lane_array.u_solve.init_q[17]$_DFFE_PP_/SI
+          270 |       2 |     334 |            0 |    +0.1% | -145.755 | -359553.938 | u_lane_array.u_solve.init_q[17]$_DFFE_PP_/SI
+
+At about 24 buffers a minute against 23,060 endpoints, most of them scan
+inputs (``SI``), the repair would take many hours and tens of thousands of
+buffers. Hold repair is only worth running once the spread between clock
+groups is small; ordering the scan chains within clock groups would remove
+most shift paths between groups as well.
