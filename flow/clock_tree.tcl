@@ -103,7 +103,7 @@ proc clock_tree::place { inst location } {
   $inst setPlacementStatus PLACED
 }
 
-proc clock_tree::build { root_net prefix macro_pins repeat } {
+proc clock_tree::build { root_net prefix macro_pins repeat { spine {} } } {
   variable leaf_drivers
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -210,6 +210,10 @@ proc clock_tree::build { root_net prefix macro_pins repeat } {
   puts "clock_tree: [$root_net getName] has $ungated_leaves leaf buffers for [llength $ungated] registers\
     and [expr {[llength $leaves] - $ungated_leaves}] leaf gates from [llength $gates] gates ($split_gates split)"
 
+  if { $spine ne {} } {
+    return [spine $root_net $prefix $leaves $spine]
+  }
+
   # levels above the leaves, with the fanouts of CLOCK_TREE_FANOUT from the leaves up, until the
   # root net drives at most CLOCK_TREE_ROOT_FANOUT buffers
   set level 1
@@ -286,4 +290,188 @@ proc clock_tree::build { root_net prefix macro_pins repeat } {
   }
   puts "clock_tree: [$root_net getName] drives [llength $nodes] top buffers, $repeated through a repeater"
   return [expr {$level - 1}]
+}
+
+# Spine tree above the leaf drivers, for a domain box {x0 y0 x1 y1} in dbu whose root driver stands
+# on the box's south rail (CLOCK_SPINE_RAIL um above its south edge) at the middle of its width:
+#  - the box is halved in x, and each half's node stands on the rail at the half's middle, until a
+#    part is at most CLOCK_SPINE_COLUMN um wide; these branches run east and west along the rail,
+#    where M6 is free of the long horizontal buses that cross the middle of the block, and a column's
+#    node stands at the column's centre, reached north on M7
+#  - below that the part is halved along its longer side, each node at its part's centre, until a
+#    part is at most CLOCK_SPINE_REGION um on a side; that part's node is its tap
+#  - a tap drives level buffers, each for at most the first CLOCK_TREE_FANOUT leaf drivers within
+#    the first CLOCK_TREE_SPAN um of the tap's part, and those drive the leaf drivers
+#  - each branch between two nodes is cut by repeaters into equal segments of at most
+#    CLOCK_SPINE_PITCH um
+# All parts of one depth have the same size, so every branch of a depth has the same length and the
+# same number of repeaters, and every leaf driver is the same number of buffers below the root.
+# Parts without leaf drivers get no node.
+proc clock_tree::spine { root_net prefix leaves box } {
+  variable spine_count
+  variable spine_depth
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set spine_count [dict create node 0 repeater 0 tap 0 level 0]
+  set spine_depth 0
+  set driver ""
+  foreach iterm [$root_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver eq "" } {
+    error "clock_tree: [$root_net getName] has no driver for the spine"
+  }
+  set points {}
+  foreach inst $leaves {
+    lassign [$inst getLocation] x y
+    lappend points [list $inst $x $y]
+  }
+  lassign $box x0 y0 x1 y1
+  set rail [expr {$y0 + int($::env(CLOCK_SPINE_RAIL) * $units)}]
+  set origin [list [expr {($x0 + $x1) / 2}] $rail]
+  spine_split $block $prefix $box $points $root_net $origin rail 1 r
+  puts "clock_tree: [$root_net getName] spine of depth $spine_depth: [dict get $spine_count node] nodes,\
+    [dict get $spine_count repeater] repeaters, [dict get $spine_count tap] tap buffers,\
+    [dict get $spine_count level] level buffers"
+  return [expr {$spine_depth + 1}]
+}
+
+# the two halves of a part, each with its points, and the location of each half's node
+proc clock_tree::spine_split { block prefix box points parent_net parent_location phase depth path } {
+  set units [$block getDbUnitsPerMicron]
+  lassign $box x0 y0 x1 y1
+  set rail [lindex $parent_location 1]
+  if { $phase eq "rail" } {
+    set xm [expr {($x0 + $x1) / 2}]
+    set halves [list [list $x0 $y0 $xm $y1] [list $xm $y0 $x1 $y1]]
+    set axis 1
+    set cut $xm
+  } else {
+    if { $x1 - $x0 >= $y1 - $y0 } {
+      set xm [expr {($x0 + $x1) / 2}]
+      set halves [list [list $x0 $y0 $xm $y1] [list $xm $y0 $x1 $y1]]
+      set axis 1
+      set cut $xm
+    } else {
+      set ym [expr {($y0 + $y1) / 2}]
+      set halves [list [list $x0 $y0 $x1 $ym] [list $x0 $ym $x1 $y1]]
+      set axis 2
+      set cut $ym
+    }
+  }
+  set low {}
+  set high {}
+  foreach point $points {
+    if { [lindex $point $axis] < $cut } {
+      lappend low $point
+    } else {
+      lappend high $point
+    }
+  }
+  foreach half $halves part [list $low $high] side {0 1} {
+    if { [llength $part] == 0 } {
+      continue
+    }
+    lassign $half hx0 hy0 hx1 hy1
+    if { $phase eq "rail" && ($hx1 - $hx0) / double($units) > $::env(CLOCK_SPINE_COLUMN) } {
+      set location [list [expr {($hx0 + $hx1) / 2}] $rail]
+    } else {
+      set location [list [expr {($hx0 + $hx1) / 2}] [expr {($hy0 + $hy1) / 2}]]
+    }
+    spine_node $block $prefix $half $part $parent_net $parent_location $location $phase $depth $path$side
+  }
+}
+
+# one node: the branch from the parent's net to the node's buffer, then the node's own parts
+proc clock_tree::spine_node { block prefix box points parent_net parent_location location phase depth path } {
+  variable spine_count
+  variable spine_depth
+  set units [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::env(CLOCK_TREE_BUFFER)]
+  set spine_depth [expr {max($spine_depth, $depth)}]
+  set net [spine_branch $block $prefix $master $parent_net $parent_location $location $path]
+  lassign $box x0 y0 x1 y1
+  set width [expr {($x1 - $x0) / double($units)}]
+  set height [expr {($y1 - $y0) / double($units)}]
+  set rail [expr {$phase eq "rail" && $width > $::env(CLOCK_SPINE_COLUMN)}]
+  if { $rail || max($width, $height) > $::env(CLOCK_SPINE_REGION) } {
+    set buffer [odb::dbInst_create $block $master ${prefix}_s${depth}_$path]
+    place $buffer $location
+    [$buffer findITerm A] connect $net
+    set out [new_net $block ${prefix}_s${depth}_${path}_out]
+    [$buffer findITerm Y] connect $out
+    dict incr spine_count node
+    spine_split $block $prefix $box $points $out $location [expr {$rail ? "rail" : "column"}] \
+      [expr {$depth + 1}] $path
+    return
+  }
+  # tap: level buffers for the leaf drivers of the part, and tap buffers side by side at the part's
+  # centre, each for at most CLOCK_SPINE_TAP_FANOUT level buffers, since the parts' leaf counts
+  # differ by up to ten times
+  set fanout [lindex $::env(CLOCK_TREE_FANOUT) 0]
+  set span [expr {int([lindex $::env(CLOCK_TREE_SPAN) 0] * $units)}]
+  set levels {}
+  set index 0
+  foreach group [leaf_groups $points $fanout $span] {
+    set level [odb::dbInst_create $block $master ${prefix}_s${depth}_${path}_l$index]
+    place $level [centre $group]
+    set level_net [new_net $block ${prefix}_s${depth}_${path}_l${index}_out]
+    [$level findITerm Y] connect $level_net
+    foreach point $group {
+      set iterm [[lindex $point 0] findITerm [input_pin [lindex $point 0]]]
+      $iterm disconnect
+      $iterm connect $level_net
+    }
+    lassign [$level getLocation] lx ly
+    lappend levels [list $level $lx $ly]
+    dict incr spine_count level
+    incr index
+  }
+  set tap_fanout $::env(CLOCK_SPINE_TAP_FANOUT)
+  set index 0
+  foreach set [split_even $levels [expr {([llength $levels] + $tap_fanout - 1) / $tap_fanout}]] {
+    set buffer [odb::dbInst_create $block $master ${prefix}_s${depth}_${path}_t$index]
+    place $buffer $location
+    [$buffer findITerm A] connect $net
+    set out [new_net $block ${prefix}_s${depth}_${path}_t${index}_out]
+    [$buffer findITerm Y] connect $out
+    foreach point $set {
+      [[lindex $point 0] findITerm A] connect $out
+    }
+    dict incr spine_count tap
+    incr index
+  }
+}
+
+# repeaters along the straight or L-shaped branch from a parent to a node; returns the net that
+# reaches the node
+proc clock_tree::spine_branch { block prefix master parent_net from to path } {
+  variable spine_count
+  set units [$block getDbUnitsPerMicron]
+  lassign $from fx fy
+  lassign $to tx ty
+  set length [expr {abs($tx - $fx) + abs($ty - $fy)}]
+  set segments [expr {max(1, int(ceil($length / double($::env(CLOCK_SPINE_PITCH) * $units) - 1e-9)))}]
+  set net $parent_net
+  for { set i 1 } { $i < $segments } { incr i } {
+    # along x first, then along y
+    set along [expr {$length * $i / double($segments)}]
+    set dx [expr {abs($tx - $fx)}]
+    if { $along <= $dx } {
+      set x [expr {$fx + ($tx > $fx ? 1 : -1) * $along}]
+      set y $fy
+    } else {
+      set x $tx
+      set y [expr {$fy + ($ty > $fy ? 1 : -1) * ($along - $dx)}]
+    }
+    set repeater [odb::dbInst_create $block $master ${prefix}_r${path}_$i]
+    place $repeater [list $x $y]
+    [$repeater findITerm A] connect $net
+    set net [new_net $block ${prefix}_r${path}_${i}_out]
+    [$repeater findITerm Y] connect $net
+    dict incr spine_count repeater
+  }
+  return $net
 }

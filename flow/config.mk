@@ -95,23 +95,38 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_TRUNK_CELL = BUFx24_ASAP7_75t_L
-export CTS_TRUNK_STAGES = 4
+export CTS_TRUNK_STAGES = 3
 # drives the reset pins' scan bypass from beside the pins
 export RESET_PIN_BUFFER = BUFx6f_ASAP7_75t_L
 # The leaf drivers clock at most 32 registers within 20 um, an ICGx8DC for a gated cluster and a
-# BUFx12f of about its delay for an ungated one. The levels above have fanouts of 6, 8, 6 and 3
-# from the leaves up, until the trunk drives two buffers.
+# BUFx12f of about its delay for an ungated one. The first level above them has buffers for at most
+# 8 leaf drivers within 40 um, in both domains (10 gave 67 ps of slew at the leaf gates). In the sample domain the levels above have fanouts
+# of 8, 6 and 3 until the pin buffer drives at most eight buffers; the core domain's are the spine.
 export CLOCK_LEAF_SINKS = 32
 export CLOCK_LEAF_SPAN = 20
 export CLOCK_LEAF_GATE = ICGx8DC_ASAP7_75t_L
 export CLOCK_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_TREE_BUFFER = BUFx24_ASAP7_75t_L
-export CLOCK_TREE_FANOUT = 6 8 6 3
-export CLOCK_TREE_ROOT_FANOUT = 2
+export CLOCK_TREE_FANOUT = 8 8 6 3
+export CLOCK_TREE_ROOT_FANOUT = 8
 # Clusters of the first three levels span at most 40, 80 and 120 um, and a top buffer more than 60 um
-# from the trunk's end gets a repeater.
+# from the trunk's end gets a repeater (the sample domain's tree).
 export CLOCK_TREE_SPAN = 40 80 120
 export CLOCK_TREE_REPEAT = 60
+# The core domain's tree above its first level is a spine (clock_tree.tcl): split east and west
+# along a rail 3 um above the south edge into columns at most 60 um wide, north to each column's
+# centre, then halved into taps at most 64 um on a side (16 taps of 55 x 64 um), with a repeater on
+# any branch longer than 120 um. At SS a BUFx24 stage takes about 35 ps and 120 um of M6 about
+# 15 ps (run R8's tree stage), so the tree has as few stages as the slew limit allows.
+export CLOCK_SPINE_RAIL = 3
+export CLOCK_SPINE_COLUMN = 60
+export CLOCK_SPINE_REGION = 64
+export CLOCK_SPINE_PITCH = 120
+# a tap buffer drives at most eight first-level buffers; a crowded tap gets several side by side
+export CLOCK_SPINE_TAP_FANOUT = 8
+# data nets after the tree: buffers on nets over 100 um, 20% margin on slew and capacitance
+export REPAIR_MAX_WIRE_LENGTH = 100
+export REPAIR_SLEW_MARGIN = 20
 export CTS_REPAIR_SETUP = 1
 export CTS_REPAIR_SETUP_ITERATIONS = 200
 export CTS_REPAIR_HOLD = 1

@@ -15,8 +15,12 @@ estimate_parasitics -placement
 # data nets against the slew, capacitance and fanout limits, with the new clock gates' enables
 # scan_mode is held by case analysis, which hides its net from the repair, so the hold is lifted
 # for it.
+# Nets longer than REPAIR_MAX_WIRE_LENGTH get buffers and every net keeps REPAIR_SLEW_MARGIN percent
+# under the slew limit: in run R6 the global route put placement's long nets on slower layers and
+# detours, and the configuration wires from the east edge reached 238 ps of slew behind BUFx3s.
 unset_case_analysis [get_ports scan_mode]
-repair_design_helper
+repair_design -verbose -max_wire_length $::env(REPAIR_MAX_WIRE_LENGTH) \
+  -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_mode]
 
 # setup first, then hold, each only where the configuration asks for it

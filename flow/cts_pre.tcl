@@ -27,9 +27,12 @@ foreach inst [$block getInsts] {
 puts "cts_pre: [llength $::macro_clock_pins] macro clock pins taken off their nets"
 
 # core clock trunk
-# core_clk enters at the east edge and runs unbranched through evenly spaced repeaters to one
-# buffer in the middle of the core domain, which feeds the tree both ways. The core domain starts
-# at the first codebook column.
+# core_clk enters at the east edge and runs unbranched through repeaters to one buffer in the middle
+# of the core domain, which feeds the tree both ways. The core domain starts at the first codebook
+# column. The first buffer stands beside the pin; from there the trunk turns south on M7 to the
+# tree's rail near the south edge and runs west along it on M6, buffers evenly spaced on that path, since
+# the long horizontal buses that cross the middle of the block fill M6 there (run R6's global route
+# detoured the trunk's nets along the middle by twice their length).
 set core [$block getCoreArea]
 set domain_west [$core xMax]
 foreach inst [$block getInsts] {
@@ -37,7 +40,9 @@ foreach inst [$block getInsts] {
     set domain_west [expr {min($domain_west, [lindex [$inst getLocation] 0])}]
   }
 }
-set trunk_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set rail_y [expr {[$core yMin] + int($::env(CLOCK_SPINE_RAIL) * $units)}]
 set trunk_east [expr {[$core xMax] - 5 * $units}]
 set trunk_west [expr {($domain_west + [$core xMax]) / 2}]
 set stages $::env(CTS_TRUNK_STAGES)
@@ -48,8 +53,17 @@ set loads [$net getITerms]
 for { set stage 0 } { $stage < $stages } { incr stage } {
   set name [expr {$stage == $stages - 1 ? "core_clk_trunk" : "core_clk_trunk_$stage"}]
   set buffer [odb::dbInst_create $block $trunk_master ${name}_buf]
-  set x [expr {$trunk_east - ($trunk_east - $trunk_west) * $stage / ($stages - 1)}]
-  $buffer setLocation [expr {int($x)}] [expr {int($trunk_y)}]
+  # evenly along the path from beside the pin south to the rail, then west along it
+  set drop [expr {abs($pin_y - $rail_y)}]
+  set along [expr {($drop + $trunk_east - $trunk_west) * $stage / double($stages - 1)}]
+  if { $along <= $drop } {
+    set x $trunk_east
+    set y [expr {$pin_y + ($rail_y > $pin_y ? 1 : -1) * $along}]
+  } else {
+    set x [expr {$trunk_east - ($along - $drop)}]
+    set y $rail_y
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
   set net [odb::dbNet_create $block $name]
@@ -162,11 +176,38 @@ foreach {port prefix} {core_rst_n u_core_rst.u_sync.meta smp_rst_n u_smp_rst.u_s
 
 # own tree below the trunk and the sample pin buffer
 source $::env(FLOW_DIR)/clock_tree.tcl
-set levels [clock_tree::build [$block findNet core_clk_trunk] core_clk_tree $::macro_clock_pins \
-  $::env(CLOCK_TREE_REPEAT)]
+set levels [clock_tree::build [$block findNet core_clk_trunk] core_clk_tree $::macro_clock_pins 0 \
+  [list $domain_west [$core yMin] [$core xMax] [$core yMax]]]
 puts "cts_pre: core_clk tree of $levels levels above the leaf drivers"
 set levels [clock_tree::build [$block findNet smp_clk_root] smp_clk_tree {} 0]
 puts "cts_pre: smp_clk tree of $levels levels above the leaf drivers"
+# The sample pin buffer's loads are split north and south of the pin between it and a twin beside
+# it on the same input, so that each drives half the domain's wire: with one driver for the eight
+# first-level buffers the far ones saw 73 ps of slew (run R8's tree stage), and a level more would
+# take about 35 ps from the sample reset pin's bound.
+set pin_buffer [$block findInst smp_clk_pin_buf]
+set root [$block findNet smp_clk_root]
+lassign [$pin_buffer getLocation] pin_x pin_y
+set north {}
+foreach iterm [$root getITerms] {
+  if { [$iterm isInputSignal] && [lindex [[$iterm getInst] getLocation] 1] > $pin_y } {
+    lappend north $iterm
+  }
+}
+if { [llength $north] } {
+  set twin [odb::dbInst_create $block [$pin_buffer getMaster] smp_clk_pin_buf_north]
+  $twin setLocation $pin_x [expr {$pin_y + 2 * $units}]
+  $twin setPlacementStatus PLACED
+  [$twin findITerm A] connect [[$pin_buffer findITerm A] getNet]
+  set twin_net [odb::dbNet_create $block smp_clk_root_north]
+  $twin_net setSigType CLOCK
+  [$twin findITerm Y] connect $twin_net
+  foreach iterm $north {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+}
+puts "cts_pre: smp_clk_pin_buf_north drives [llength $north] of the sample tree's top buffers"
 global_connect
 
 # The tree's buffers are kept from the resizer, so that the repair after the tree neither removes
