@@ -22,8 +22,12 @@ export GRAM_MACROS = *gram_bank* *g_bank*
 export PROJ_MACROS = *proj* *u_rf.*
 
 # synthesis
-# SLVT is left out of the libraries, so the cap of 25% holds by construction; check_floorplan counts it
-export ASAP7_USE_VT = LVT RVT
+# SLVT is in the libraries but barred (flow.mk) until the tree: synthesis and placement use LVT and
+# RVT only, and the repairs after the tree and at global route may use SLVT (flow/slvt.tcl), up to
+# the specification's cap of 25% of cells, which check_floorplan and sign-off count. The tree's own
+# cells are SLVT. The fill cells stay LVT and RVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+override FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) $(addsuffix R,$(FILL_CELLS_T))
 export CORNER = WC
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export SYNTH_ARGS = -noabc
@@ -42,6 +46,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+# Setup repair after the tree aims 50 ps above zero, since the global route's parasitics took 100 to
+# 400 ps from paths that met with placement's (run R8), and removes no buffers, so that the buffers
+# that repair_design put on long nets stay.
+export CTS_SETUP_MARGIN = 50
+export SKIP_BUFFER_REMOVAL = 1
 # Setup repair works on every endpoint for the worst slack but only on the worst 5% for the total,
 # since a pass over thousands of failing endpoints takes hours at this size.
 export TNS_END_PERCENT = 5
@@ -94,21 +103,21 @@ export SCAN_BUFFER = BUFx2_ASAP7_75t_R
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_TRUNK_CELL = BUFx24_ASAP7_75t_L
-export CTS_TRUNK_STAGES = 3
+export CTS_TRUNK_CELL = BUFx24_ASAP7_75t_SL
+export CTS_TRUNK_STAGES = 4
 # drives the reset pins' scan bypass from beside the pins
 export RESET_PIN_BUFFER = BUFx6f_ASAP7_75t_L
 # The leaf drivers clock at most 32 registers within 20 um, an ICGx8DC for a gated cluster and a
 # BUFx12f of about its delay for an ungated one. The first level above them has buffers for at most
 # 8 leaf drivers within 40 um, in both domains (10 gave 67 ps of slew at the leaf gates). In the sample domain the levels above have fanouts
-# of 8, 6 and 3 until the pin buffer drives at most eight buffers; the core domain's are the spine.
+# of 8, 6 and 3 until the pin buffer and its twin drive at most twelve buffers; the core domain's are the spine.
 export CLOCK_LEAF_SINKS = 32
 export CLOCK_LEAF_SPAN = 20
-export CLOCK_LEAF_GATE = ICGx8DC_ASAP7_75t_L
-export CLOCK_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
-export CLOCK_TREE_BUFFER = BUFx24_ASAP7_75t_L
+export CLOCK_LEAF_GATE = ICGx8DC_ASAP7_75t_SL
+export CLOCK_LEAF_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_TREE_BUFFER = BUFx24_ASAP7_75t_SL
 export CLOCK_TREE_FANOUT = 8 8 6 3
-export CLOCK_TREE_ROOT_FANOUT = 8
+export CLOCK_TREE_ROOT_FANOUT = 12
 # Clusters of the first three levels span at most 40, 80 and 120 um, and a top buffer more than 60 um
 # from the trunk's end gets a repeater (the sample domain's tree).
 export CLOCK_TREE_SPAN = 40 80 120
@@ -122,13 +131,14 @@ export CLOCK_SPINE_RAIL = 3
 export CLOCK_SPINE_COLUMN = 60
 export CLOCK_SPINE_REGION = 64
 export CLOCK_SPINE_PITCH = 120
-# a tap buffer drives at most eight first-level buffers; a crowded tap gets several side by side
-export CLOCK_SPINE_TAP_FANOUT = 8
+# a tap buffer drives at most four first-level buffers (eight gave 80 ps of slew at global route,
+# run R8); a crowded tap gets several side by side
+export CLOCK_SPINE_TAP_FANOUT = 4
 # data nets after the tree: buffers on nets over 100 um, 20% margin on slew and capacitance
 export REPAIR_MAX_WIRE_LENGTH = 100
 export REPAIR_SLEW_MARGIN = 20
 export CTS_REPAIR_SETUP = 1
-export CTS_REPAIR_SETUP_ITERATIONS = 200
+export CTS_REPAIR_SETUP_ITERATIONS = 400
 export CTS_REPAIR_HOLD = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 # the tree is saved before the hook, so that the hook can be run again on it

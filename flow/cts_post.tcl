@@ -12,6 +12,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 
+source $::env(FLOW_DIR)/slvt.tcl
+slvt_allow
+
 # data nets against the slew, capacitance and fanout limits, with the new clock gates' enables
 # scan_mode is held by case analysis, which hides its net from the repair, so the hold is lifted
 # for it.
@@ -27,7 +30,10 @@ set_case_analysis 0 [get_ports scan_mode]
 # Setup repair is capped in iterations, since on a path that is mostly wire it can swap the same
 # few buffers for hundreds of iterations without gain.
 if { $::env(CTS_REPAIR_SETUP) } {
+  set margin $::env(SETUP_SLACK_MARGIN)
+  set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
   repair_timing_helper -setup -max_iterations $::env(CTS_REPAIR_SETUP_ITERATIONS)
+  set ::env(SETUP_SLACK_MARGIN) $margin
 }
 if { $::env(CTS_REPAIR_HOLD) } {
   repair_timing_helper -hold

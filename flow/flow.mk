@@ -12,8 +12,9 @@ RESULTS := $(FLOW_BUILD)/results/asap7/fillet_bcc/base
 LOGS := $(FLOW_BUILD)/logs/asap7/fillet_bcc/base
 REPORTS := $(FLOW_BUILD)/reports/asap7/fillet_bcc/base
 
-# the platform overwrites DONT_USE_CELLS, so the scan-less DFFHQx4 is barred here
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# the platform overwrites DONT_USE_CELLS, so the scan-less DFFHQx4 is barred here, and SLVT until
+# the tree (flow/slvt.tcl frees it for the repairs from then on)
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 
 DESIGN_FILES = $(if $(wildcard $(DESIGN_JSON)),$(shell $(PYTHON) -c 'import json, os, sys; \
   print(" ".join(os.path.join(sys.argv[2], f) for f in json.load(open(sys.argv[1]))["files"]))' \

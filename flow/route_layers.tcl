@@ -59,3 +59,7 @@ if { [info commands ::repair_timing_helper_stock] eq "" } {
     ::repair_timing_helper_stock {*}$args -max_iterations $::env(GRT_REPAIR_ITERATIONS)
   }
 }
+
+# repair at global route may use SLVT, as after the tree
+source $::env(FLOW_DIR)/slvt.tcl
+slvt_allow
