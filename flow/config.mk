@@ -46,10 +46,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
-# Setup repair after the tree aims 50 ps above zero, since the global route's parasitics took 100 to
-# 400 ps from paths that met with placement's (run R8), and removes no buffers, so that the buffers
-# that repair_design put on long nets stay.
-export CTS_SETUP_MARGIN = 50
+# Setup repair after the tree aims 20 ps above zero with the signal wires' estimate scaled by 1.4
+# (cts_post.tcl), since the global route's parasitics took 100 to 400 ps from paths that met with
+# placement's (run R8), and removes no buffers, so that the buffers that repair_design put on long
+# nets stay.
+export CTS_SETUP_MARGIN = 20
+export CTS_WIRE_SCALE = 1.4
 export SKIP_BUFFER_REMOVAL = 1
 # Setup repair works on every endpoint for the worst slack but only on the worst 5% for the total,
 # since a pass over thousands of failing endpoints takes hours at this size.
@@ -146,6 +148,13 @@ export CTS_SNAPSHOTS = 1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+# global-route capacity held back per layer (route_layers.tcl)
+export GRT_ADJUST_M2 = 0.5
+export GRT_ADJUST_M3 = 0.4
+export GRT_ADJUST_M4 = 0.3
+export GRT_ADJUST_M5 = 0.15
+export GRT_ADJUST_M6 = 0.15
+export GRT_ADJUST_M7 = 0.15
 # layers of the clock nets above the leaf drivers
 export CLOCK_ROUTE_LAYERS = M6-M7
 # The kit has no antenna diode, and the global-route stage's antenna repair with overflow left

@@ -29,11 +29,27 @@ set_case_analysis 0 [get_ports scan_mode]
 # setup first, then hold, each only where the configuration asks for it
 # Setup repair is capped in iterations, since on a path that is mostly wire it can swap the same
 # few buffers for hundreds of iterations without gain.
+# Setup is repaired with the signal wires' resistance and capacitance scaled by CTS_WIRE_SCALE: over
+# the signal nets of more than 50 um between pins, run R8's global route gave guides 1.74 times the
+# pins' half-perimeter, about 1.4 times placement's Steiner estimate. Hold is repaired with the
+# platform's values, since longer wires would only hide hold misses.
+proc signal_wire_rc { scale } {
+  set rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set text [read $rc]
+  close $rc
+  if { ![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text -> resistance capacitance] } {
+    error "cts_post: no set_wire_rc -signal line in the platform's setRC.tcl"
+  }
+  set_wire_rc -signal -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
+  estimate_parasitics -placement
+}
 if { $::env(CTS_REPAIR_SETUP) } {
+  signal_wire_rc $::env(CTS_WIRE_SCALE)
   set margin $::env(SETUP_SLACK_MARGIN)
   set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
   repair_timing_helper -setup -max_iterations $::env(CTS_REPAIR_SETUP_ITERATIONS)
   set ::env(SETUP_SLACK_MARGIN) $margin
+  signal_wire_rc 1.0
 }
 if { $::env(CTS_REPAIR_HOLD) } {
   repair_timing_helper -hold

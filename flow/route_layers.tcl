@@ -5,10 +5,9 @@ set_routing_layers -signal M2-M7 -clock $::env(CLOCK_ROUTE_LAYERS)
 
 # The detailed router's markers in run R4 followed the M2 and M3 guide usage, while M7 was 5% used,
 # so the lower layers keep more room in the global route and the upper ones less.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4 0.3
-set_global_routing_layer_adjustment M5-M7 0.15
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  set_global_routing_layer_adjustment $layer $::env(GRT_ADJUST_$layer)
+}
 
 # The tree builder gives its upper clock nets a double-spacing rule. Over the solve unit's 64 gated
 # entry clocks the router then gave up the rule one net per five rounds (run R1), so the rule is
