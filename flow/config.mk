@@ -142,19 +142,26 @@ export REPAIR_SLEW_MARGIN = 20
 export CTS_REPAIR_SETUP = 1
 export CTS_REPAIR_SETUP_ITERATIONS = 400
 export CTS_REPAIR_HOLD = 1
+# hold misses that the repair leaves get a buffer ahead of the pin per round (hold_patch.tcl)
+export HOLD_PATCH_CELL = BUFx2_ASAP7_75t_R
+export HOLD_PATCH_ROUNDS = 6
+export HOLD_PATCH_SETUP_SLACK = 100
 export FLOW_SDC_FILE = $(SDC_FILE)
 # the tree is saved before the hook, so that the hook can be run again on it
 export CTS_SNAPSHOTS = 1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
-# global-route capacity held back per layer (route_layers.tcl)
+# global-route capacity held back per layer (route_layers.tcl): M2 and M3 keep room for the detailed
+# router's pin access (run R4's markers), M6 and M7 little, since they were 35% and 8% used and
+# held 251 of run R8's 287 overflowed edges; with 0.05 there and 0.2 on M4 the same tree routed
+# with none and 6% less wire (trial R8g)
 export GRT_ADJUST_M2 = 0.5
 export GRT_ADJUST_M3 = 0.4
-export GRT_ADJUST_M4 = 0.3
+export GRT_ADJUST_M4 = 0.2
 export GRT_ADJUST_M5 = 0.15
-export GRT_ADJUST_M6 = 0.15
-export GRT_ADJUST_M7 = 0.15
+export GRT_ADJUST_M6 = 0.05
+export GRT_ADJUST_M7 = 0.05
 # layers of the clock nets above the leaf drivers
 export CLOCK_ROUTE_LAYERS = M6-M7
 # The kit has no antenna diode, and the global-route stage's antenna repair with overflow left

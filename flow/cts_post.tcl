@@ -53,6 +53,8 @@ if { $::env(CTS_REPAIR_SETUP) } {
 }
 if { $::env(CTS_REPAIR_HOLD) } {
   repair_timing_helper -hold
+  source $::env(FLOW_DIR)/hold_patch.tcl
+  puts "cts_post: [hold_patch] hold buffers added after the repair"
 }
 detailed_placement
 check_placement -verbose

@@ -4,7 +4,7 @@
 set_routing_layers -signal M2-M7 -clock $::env(CLOCK_ROUTE_LAYERS)
 
 # The detailed router's markers in run R4 followed the M2 and M3 guide usage, while M7 was 5% used,
-# so the lower layers keep more room in the global route and the upper ones less.
+# so the lower layers keep more room in the global route and the upper ones less (config.mk).
 foreach layer {M2 M3 M4 M5 M6 M7} {
   set_global_routing_layer_adjustment $layer $::env(GRT_ADJUST_$layer)
 }
