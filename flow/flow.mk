@@ -34,23 +34,27 @@ design-files:
 	@test -n "$(strip $(DESIGN_FILES))" || { echo "flow: $(DESIGN_JSON) lists no files" >&2; exit 1; }
 	@for f in $(DESIGN_FILES); do test -f $$f || { echo "flow: $$f from $(DESIGN_JSON) is missing" >&2; exit 1; }; done
 
+# Synthesis reads the LVT and RVT libraries only, so that its netlist does not depend on SLVT, which
+# only the repairs from the tree on may use: with the SLVT libraries loaded as well, Yosys numbered
+# some nets differently and two scan inputs came out unconstrained after placement. Every later
+# stage runs after it and finds its results up to date.
 synth: design-files
-	$(ORFS) synth
+	$(ORFS) synth ASAP7_USE_VT='LVT RVT'
 
-floorplan: design-files
+floorplan: synth
 	$(ORFS) floorplan
 
-place: design-files
+place: synth
 	$(ORFS) place
 
-cts: design-files
+cts: synth
 	$(ORFS) cts
 
-route: design-files
+route: synth
 	$(ORFS) route
 
 # fill, final report and GDS
-finish: design-files
+finish: synth
 	$(ORFS) finish
 
 # the flow through global placement, held to its constraints and floorplan
