@@ -177,11 +177,10 @@ export GRT_REPAIR_ITERATIONS = 600
 # are run and the detailed router resolves the rest (route_layers.tcl skips the flow's later
 # incremental routes, which would stop on it).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The detailed router stops after its first round (iteration 0) and leaves what remains as markers.
-# In run R3 that round took 48 minutes at 7 threads and a peak of 46 GB and left 35,418 markers,
-# and the second round ran at about 7 minutes for each tenth of the design with 48,553, so further
-# rounds wait until the causes of the markers are fixed. The router's last iteration counts from 0.
-export DETAILED_ROUTE_END_ITERATION = 0
+# The detailed router runs to its own convergence, at most 20 rounds (the last counts from 0). In
+# run R3 the first round took 48 minutes at 7 threads and a peak of 46 GB and left 35,418 markers
+# on a global route with overflow; runs from R10 on start from a global route without overflow.
+export DETAILED_ROUTE_END_ITERATION = 19
 # Without an antenna diode in the kit each repair round would only run the router again; antennas
 # are judged by the sign-off command.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
