@@ -171,6 +171,7 @@ export SKIP_ANTENNA_REPAIR = 1
 # Timing is repaired again at global route with the global route's parasitics.
 export SKIP_INCREMENTAL_REPAIR = 0
 export GRT_REPAIR_ITERATIONS = 600
+export GRT_HOLD_SLACK_MARGIN = 5
 # With the tree builder's double-spacing rule on clock nets, global routing overflowed over the
 # Gram bank row by 10,887 wires after five rounds (run R1); without the rule 188 were left after
 # five. Thirty rounds took 38 minutes and still left 34 edges after the tree of run R2, so fifteen
