@@ -57,9 +57,10 @@ if { [info commands ::repair_timing_helper_stock] eq "" } {
   proc ::repair_timing_helper { args } {
     # Hold at global route is repaired to GRT_HOLD_SLACK_MARGIN: with the 20 ps of the tree stage
     # the repair took over 700 iterations (one buffer each) past a positive slack in run R10, and
-    # the hold repair does not stop at -max_iterations.
+    # the hold repair does not stop at -max_iterations. The stage calls the helper once, for setup
+    # and hold together.
     set margin $::env(HOLD_SLACK_MARGIN)
-    if { "-hold" in $args } {
+    if { "-setup" ni $args } {
       set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
     }
     ::repair_timing_helper_stock {*}$args -max_iterations $::env(GRT_REPAIR_ITERATIONS)
