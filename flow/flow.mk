@@ -34,12 +34,14 @@ design-files:
 	@test -n "$(strip $(DESIGN_FILES))" || { echo "flow: $(DESIGN_JSON) lists no files" >&2; exit 1; }
 	@for f in $(DESIGN_FILES); do test -f $$f || { echo "flow: $$f from $(DESIGN_JSON) is missing" >&2; exit 1; }; done
 
-# Synthesis reads the LVT and RVT libraries only, so that its netlist does not depend on SLVT, which
+# Yosys reads the LVT and RVT libraries only, so that its netlist does not depend on SLVT, which
 # only the repairs from the tree on may use: with the SLVT libraries loaded as well, Yosys numbered
-# some nets differently and two scan inputs came out unconstrained after placement. Every later
-# stage runs after it and finds its results up to date.
+# some nets differently and two scan inputs came out unconstrained after placement. The database
+# that synthesis ends with is made afterwards with every library, so that it holds the SLVT LEF for
+# the tree. Every later stage runs after it and finds its results up to date.
 synth: design-files
-	$(ORFS) synth ASAP7_USE_VT='LVT RVT'
+	$(ORFS) $(RESULTS)/1_2_yosys.v ASAP7_USE_VT='LVT RVT'
+	$(ORFS) synth
 
 floorplan: synth
 	$(ORFS) floorplan
