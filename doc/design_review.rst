@@ -242,7 +242,9 @@ Covers of the third reading:
   leaf driver like those of the registers, so it is the same number of
   buffers below the split (``flow/clock_tree.tcl``). At the tree stage of run
   R6 the macros' clock pins arrive at 420 to 464 ps at SS, inside the
-  registers' 399 to 465 ps.
+  registers' 399 to 465 ps; in run R8's spine tree at 480.5 to 497.8 ps,
+  inside the registers' 462 to 501 ps. Setup and hold on the macro paths
+  have not been read on a routed layout.
 - C3-3: in ``func`` the bound ends at ``u_core_rst.u_sync.meta`` and
   ``u_smp_rst.u_sync.meta`` (``flow/constraints/resets_func.tcl``). In
   ``shift`` the reset pins are timed as ordinary inputs. Run R4's worst reset
@@ -252,8 +254,11 @@ Covers of the third reading:
   been read on a routed layout.
 - C3-4: the first synchronizer stage is placed beside its pin, the pin's
   buffers are taken out and a buffer beside the pin drives the scan bypass
-  (``flow/cts_pre.tcl``). At the tree stage of run R6 the mean core latency
-  is 432 ps at SS with the derates and the core reset pin keeps +89 ps, but
-  with the global route's parasitics the mean is 634 ps and the pin misses by
-  114 to 144 ps (runs R6 and R6c). The acceptance figure of at most 400 ps is
-  not met.
+  (``flow/cts_pre.tcl``). Run R6's tree met the bound at the tree stage
+  (+89 ps) but missed it by 114 to 144 ps with the global route's parasitics
+  (mean latency 634 ps, runs R6 and R6c). Run R10's spine tree with SLVT
+  cells has a mean core latency of 421.5 ps at the tree stage and 448.0 ps
+  with the global route's parasitics, and ``core_rst_n`` keeps +64.5 ps and
+  ``smp_rst_n`` +18.5 ps there. The acceptance figure of at most 400 ps is
+  not met (21.5 ps over at the tree stage); the reset bounds have not been
+  read on a routed layout.

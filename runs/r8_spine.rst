@@ -104,7 +104,118 @@ count), so the parasitics that the repairs after the tree work with are
 short of the global route's by about a third. Timing repair at global route
 ran 290 of its 600 iterations without gain (-244 ps) and the run was stopped.
 
+Trial R8g: the global route's layer adjustments
+-----------------------------------------------
+
+R8's overflow lay on M6 and M7 (251 of 287 edges), which carried 35% and 8%
+of their derated capacity, and its markers sat under the Gram bank row (x 250
+to 350 um, y 80 to 120 um), where horizontal wires can cross a macro only on
+M6. Trial R8g routed R8's tree again with M4 holding back 20% (from 30%) and
+M6 and M7 5% (from 15%), M2, M3 and M5 as before, without timing repair:
+
+.. code-block:: text
+
+    R8   adjustments M4 0.3, M6 0.15, M7 0.15   287 overflowed edges   1,800,587 um   setup -478.0 ps, TNS -248 ns
+    R8g  adjustments M4 0.2, M6 0.05, M7 0.05     0 overflowed edges   1,685,915 um   setup -302.0 ps, TNS -104 ns
+    R8g  core sinks 485.5 to 566.0 ps; clock pin slew worst 109.3 ps (a first-level buffer's input), 34 pins over 60
+
+With the capacity the router no longer detours: 6% less wire, and 176 ps
+back on the worst path. The adjustments are the flow's from ``d49c9d3``.
+
 Run R9
 ------
 
-To be filled from the run.
+R9 is R8 with the SLVT libraries (``9335456``): synthesis and placement
+still use LVT and RVT only (SLVT stays in ``DONT_USE_CELLS``), and the
+repairs after the tree and at global route free the SLVT cells that no other
+pattern bars (``flow/slvt.tcl``: 240 library cells). The tree's own buffers
+and gates are SLVT, a tap buffer drives at most four first-level buffers,
+setup repair after the tree aims 50 ps above zero with 400 iterations and
+removes no buffers. R8's placement was made before the SLVT LEF joined the
+flow, so the trial read it into the placed database before the tree.
+
+.. code-block:: text
+
+    clock_tree: core_clk_trunk spine of depth 4: 14 nodes, 0 repeaters, 45 tap buffers, 165 level buffers
+    repair after the tree
+      repair_design   Found 55 long wires.  Inserted 2507 buffers in 1052 nets.
+      setup repair    -242 ps before (against the 50 ps margin), +15.4 ps after (1,877 VT swaps)
+      hold repair     Found 16382 endpoints with hold violations.  Inserted 17871 hold buffers.
+      after (placement parasitics):
+        core sinks   SS 399.0 to 436.5 ps, mean 421.5   (R8: 462 to 501, mean 487)
+        sample sinks SS 118.8 to 155.2 ps, mean 143.4
+        clock pin slew worst 59.3 ps, none over 60
+        setup 0.0 ps, hold -24.5 ps
+    global route, R8's adjustments (R9)
+      310 overflowed edges (M7 194, M6 89, M4 24, M2 3)
+      core sinks 420.6 to 472.6 ps, mean 445.7; sample sinks 122.6 to 164.7 ps
+      clock pin slew worst 85.6 ps at a leaf gate's clock pin, 26 pins over 60
+      setup -523.9 ps, TNS -176 ns; core_rst_n +65.8 ps, smp_rst_n +18.9 ps
+    global route, R8g's adjustments (trial R9g, no timing repair)
+      0 overflowed edges, 1,684,403 um
+      core sinks 419.9 to 466.3 ps, mean 444.8; sample sinks 123.0 to 166.0 ps
+      clock pin slew worst 68.4 ps at leaf gates' clock pins, 12 pins over 60
+      setup -299.5 ps, 664 endpoints, TNS -60.5 ns; hold -30.2 ps
+      core_rst_n +65.5 ps, smp_rst_n +18.4 ps
+
+The SLVT tree cells take 65 ps off the mean core latency (421.5 ps at the
+tree stage against R8's 487 ps, 21.5 ps above the 400 ps acceptance figure)
+and leave both reset pins positive at global route. With R8g's adjustments
+the failing endpoints fall from 1,837 to 664 and TNS from -248 to -60.5 ns.
+
+What still fails at global route (R9g, by endpoint group): the sequencer
+(128 endpoints, -25.3 ns, worst -263.9 ps), the Gram banks' port gate
+enables (57, -10.7 ns, worst -299.5 ps) and their registers (145, -8.0 ns),
+the lanes (104, -4.9 ns), the beam weighting (80, -4.6 ns). The sequencer's
+worst path is a round trip across the block in one cycle:
+``u_seq.main_state[1]`` at x = 466 um, through an AND2x6 that placement put
+at x = 255 um beside its other input from the lanes, and back to
+``u_seq.perf_beam_cycles[7]`` at x = 474 um, about 430 um of wire through
+eleven buffers. The port gates' enables run from ``u_regs.rd_addr`` at the
+east edge to the bank row. These are placement and architecture paths, not
+repair ones: a gate that joins an east-edge state with a lane signal sits
+between them.
+
+Run R10
+-------
+
+R10 is the flow of ``d49c9d3`` from synthesis (placement on cores 8 to 13 at
+6 threads, the tree and global routing at 8 threads on cores 0 to 7), and
+``320efd7`` for detailed routing. Against R9 it adds:
+
+- setup repair after the tree with the signal wires' estimate scaled by 1.4
+  (``CTS_WIRE_SCALE``: the global route's guides were 1.74 times the pins'
+  half-perimeter on long nets, about 1.4 times placement's Steiner estimate)
+  and a 20 ps margin; hold repair with the platform's values;
+- ``flow/hold_patch.tcl``: hold misses that the repair leaves (RSZ-0064, the
+  ``pkt_in`` inputs) get a buffer ahead of the pin per round where setup
+  keeps 100 ps; tried on R8's tree database it took hold from -38.5 ps to
+  +0.01 ps with 391 buffers in four rounds;
+- R8g's layer adjustments at global route.
+
+Synthesis with the SLVT libraries loaded gave a netlist whose nets Yosys
+numbered differently in two places (264 lines of 1_2_yosys.v, against the
+netlist of R6, which the LVT and RVT libraries reproduce bit for bit), and
+after placement two scan inputs, ``u_regs.cfg_noise_floor[11]`` and
+``u_regs.cfg_pivot_floor[25]``, were unconstrained, so ``ci_place`` fails on
+R10's placed database. From ``4da4ea2`` synthesis reads the LVT and RVT
+libraries only and reproduces R6's netlist (same MD5). Why the renumbered
+netlist leaves two scan inputs untimed after stitching was not found; it is
+listed as a weakness of the scan stitch.
+
+.. code-block:: text
+
+    tree stage, after repair (placement parasitics)
+      repair_design   Found 53 long wires.  Inserted 2535 buffers in 1052 nets.
+      setup repair    -390.7 ps before against the 20 ps margin with wires scaled by 1.4 (2,100 VT swaps)
+      hold repair     Found 16411 endpoints with hold violations.  Inserted 17913 hold buffers.
+      hold_patch      198, 68 and 43 endpoints in three rounds, 309 buffers
+      core sinks   SS 399.0 to 436.5 ps, mean 421.5; sample sinks 118.8 to 155.2 ps
+      clock pin slew worst 59.3 ps, none over 60
+      setup -2.2 ps, hold -0.9 ps (one session, placement parasitics)
+    global route (15 rounds, 11 minutes)
+      0 overflowed edges, 1,686,920 um
+      core sinks   SS 419.9 to 473.2 ps, mean 448.0; sample sinks 123.0 to 165.9 ps
+      first route: setup -241.9 ps, 545 endpoints, TNS -25.5 ns
+      timing repair at global route (600 iterations, SLVT free): setup -17.4 ps
+      hold repair at global route: -11.7 ps on 4,192 endpoints within the 20 ps margin, then positive

@@ -177,3 +177,25 @@ estimates.
      - 128,776
      - not routed
      - ``r6_clock_tree.rst``
+   * - R8
+     - ``12f5acb`` tree and repairs on R6's placement (trunk of four, sample root fanout twelve)
+     - global routing, stopped before detailed routing
+     - -21.1 after the tree; -478 at global route
+     - -0.2 after the tree; -248 at global route
+     - -38.5 after 18,038 hold buffers
+     - 287 edges after 15 rounds (trial R8g with the ``d49c9d3`` adjustments: none)
+     - not routed
+     - 128,776
+     - not routed
+     - ``r8_spine.rst``
+   * - R9
+     - ``9335456`` tree and repairs on R6's placement, SLVT for the repairs
+     - global routing, stopped before detailed routing
+     - 0.0 after the tree; -524 at global route (trial R9g with the ``d49c9d3`` adjustments: -299)
+     - 0.0 after the tree; -176 at global route (R9g: -60.5)
+     - -27.8 after 17,871 hold buffers
+     - 310 edges after 15 rounds (R9g: none)
+     - not routed
+     - 128,776
+     - not routed
+     - ``r8_spine.rst``

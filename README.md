@@ -17,26 +17,22 @@ bench, coverage and mutant bars. It was frozen at commit `59f54f2`, and the
 one change since (`30334a9`, the solve unit's final value registered) quotes
 a failing path. Runs R3 and R4 took the design to GDS and through the whole
 `make signoff` (R4: SIGNOFF OPEN, 20 checks passed, everything that fails on
-the pending list). Run R6 rebuilt the clock tree and the timing repair and
-stopped at global routing, so no routed layout of the current flow exists
-yet and the sign-off figures below are R4's.
+the pending list). Runs R6 to R10 rebuilt the clock tree, the timing repair
+and the global route's settings; R10 is the first run since R4 whose global
+route has no overflow and whose timing nearly meets there, and it was taken
+into detailed routing (record [runs/r8_spine.rst](runs/r8_spine.rst)).
 
-* Run R6, the flow of `a453508` from synthesis, stopped after global
-  routing (record [runs/r6_clock_tree.rst](runs/r6_clock_tree.rst)). The
-  flow builds its own clock tree: every clock gate split by placement into
-  leaf gates of at most 32 registers, leaf buffers for the ungated
-  registers and the macros, and buffer levels of even depth, with no delay
-  chains. At the tree stage the core clock arrives at 399 to 465 ps at SS
-  (R4: 817 to 973), the core reset pin's bound keeps +89 ps (R4: -1,439) and
-  setup misses by 0.8 ps after repair. With the global route's parasitics
-  the tree's upper nets carry about twice their placement capacitance, the
-  core sinks arrive at 566 to 796 ps and setup reads -348 to -653 ps (runs
-  R6, R6b, R6c, R6d), so detailed routing was not started. Fewer loads a
-  stage did not help (R6d); the long upper branches need repeaters at a
-  fixed pitch before the next routing attempt.
-  Synthesis now keeps the RTL's state encodings: the `rtl` comparison
-  passes on a synthesized netlist (7 of 7 items), and the noise floor path,
-  which missed by 352 ps after the tree with one-hot encodings, meets.
+* Run R10, the flow of `d49c9d3` from synthesis (`98686db` from the global
+  route on, `320efd7` for detailed routing). The core clock tree is a spine:
+  the trunk runs from the east pin along a rail near the south edge, where
+  M6 is free of the block's long horizontal buses, splits east and west into
+  columns, then north to taps, every branch of a depth of the same length;
+  its cells are SLVT. At the tree stage the core sinks arrive at 399 to
+  437 ps at SS (mean 421.5 ps, R4: 817 to 973) and no clock pin exceeds
+  60 ps. Global routing ends with no overflow (R6: 393 edges) once M6 and M7
+  hold back 5% instead of 15%; with its parasitics the core sinks arrive at
+  420 to 473 ps and both reset pins keep their bounds, and timing repair
+  there, with SLVT free for repair, takes setup from -242 ps to -17 ps.
 * Run R4, the flow of `a5542a4` (synthesis `6f26a06`, sign-off at
   `3d56434`): the tree builder's tree, 1 ns long. Record:
   [runs/r4_clock_groups.rst](runs/r4_clock_groups.rst). The picture above
@@ -44,7 +40,7 @@ yet and the sign-off figures below are R4's.
 
 The run table is [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | R6 (`a453508`), tree and global route | R4 (`3d56434`), sign-off | Where |
+| Target | Specification | R10 (`d49c9d3`, global route `7164c2c`), tree and global route | R4 (`3d56434`), sign-off | Where |
 |---|---|---|---|---|
 | Beam cycles, four lanes | at most 536 | 536 (`fcc6541`) | 536 | sign-off bench |
 | Solve cycles, four lanes | under 28,000 | 27,571 (`fcc6541`) | 27,571 | sign-off bench |
@@ -52,28 +48,28 @@ The run table is [runs/runs.rst](runs/runs.rst).
 | Bench items | all pass | 14 of 14 (`fcc6541`) | 12 of 12 | sign-off bench |
 | Coverage, lines / branches | 90% / 90% | 98.6% / 97.3% (`fcc6541`) | 98.4% / 97.1% | sign-off coverage |
 | Mutants, all / control | 85% / 70% | 93.3% / 95% (`fcc6541`) | 90% / 90% | sign-off mutants |
-| Cells after synthesis, macros included | planned size as measured | 128,776 (synthesis report) | 128,867 (synthesis report; 128,854 in sign-off size) | synthesis report |
-| Mean core clock latency at SS | at most 400 ps | 432 ps at the tree stage (placement estimate); 634 ps with global-route parasitics (R6c) | 1,054 ps | tree stage / global route |
-| Core clock sinks at SS | | 399 to 465 ps (16,339 sinks) at the tree stage; 586 to 772 ps at global route (R6c) | 817 to 973 ps | tree stage / global route |
-| Clock pin slew at SS | 60 ps | 63.2 ps, 4 pins over, at the tree stage | 554 ps at TT, 424 pins over | tree stage / sign-off clocks |
-| Core reset pin bound, func SS | 0 | +89 ps at the tree stage, -114 ps at global route | -1,439 ps | tree stage / sign-off slack |
-| Sample reset pin bound, func SS | 0 | -0.8 ps at the tree stage | | tree stage |
-| Setup, func SS / TT / FF | 0 | -0.8 ps at the tree stage; -348 ps, 1,666 endpoints at global route | -1.439 / -0.983 / -0.721 ns | flow / sign-off slack |
-| Hold, func SS / TT / FF | 0 | -44.8 ps on 200 endpoints after 18,087 hold buffers | -0.456 / -0.411 / -0.385 ns | flow / sign-off slack |
+| Cells after synthesis, macros included | planned size as measured | 128,776 (synthesis report, R6's netlist) | 128,867 (synthesis report; 128,854 in sign-off size) | synthesis report |
+| Mean core clock latency at SS | at most 400 ps | 421.5 ps at the tree stage (placement estimate); 448.0 ps with global-route parasitics | 1,054 ps | tree stage / global route |
+| Core clock sinks at SS | | 399.0 to 436.5 ps (16,325 sinks) at the tree stage; 419.9 to 473.2 ps at global route | 817 to 973 ps | tree stage / global route |
+| Clock pin slew at SS | 60 ps | 59.3 ps, none over, at the tree stage; 70.7 ps, 15 pins over, at global route | 554 ps at TT, 424 pins over | tree stage / global route / sign-off clocks |
+| Core reset pin bound, func SS | 0 | +64.5 ps at global route | -1,439 ps | global route / sign-off slack |
+| Sample reset pin bound, func SS | 0 | +18.5 ps at global route | | global route |
+| Setup, func SS / TT / FF | 0 | -2.2 ps after the tree; -241.9 ps (545 endpoints) at the first global route, -17.4 ps after repair there | -1.439 / -0.983 / -0.721 ns | flow / sign-off slack |
+| Hold, func SS / TT / FF | 0 | -0.9 ps after the tree (17,913 + 309 hold buffers); -11.7 ps at the first global route | -0.456 / -0.411 / -0.385 ns | flow / sign-off slack |
 | Port register skew, core, SS | 55.6 ps | not yet routed | 75 ps | sign-off clocks |
 | Core skew at SS with derates, setup / hold | 80 ps | not yet routed | 506.5 / 508.4 ps (both modes) | `layout_checks` |
-| Data slew at SS | 100 ps | repaired after the tree (696 buffers, `scan_mode` included) | 9,796 pins over, worst 4.35 ns | sign-off electrical |
+| Data slew at SS | 100 ps | repaired after the tree (2,535 buffers, nets over 100 um buffered, `scan_mode` included) | 9,796 pins over, worst 4.35 ns | sign-off electrical |
 | Static IR drop at SS (estimate: typical-only SRAM models) | 2% | 1.79% VDD, 1.67% VSS with the register file straps, own analysis on R4's placement | 2.72% VDD, 2.56% VSS | own `analyze_power_grid` / sign-off ir |
 | Power at SS (estimate: typical-only SRAM models) | | | 119.2 mW | sign-off power |
-| Global routing overflow | none | 393 edges (R6b 365; R6c with clock nets on M4-M7: 36) | 21 edges | flow log |
-| Router markers | none | not routed | 35,870 after one round | sign-off routing |
-| DRC beyond a stock block | none | not routed | 1,451 markers in 16 rules | sign-off drc |
-| LVS | clean | not routed | 3,687 shorts, 0 opens | sign-off lvs |
+| Global routing overflow | none | none (R6: 393 edges) | 21 edges | flow log |
+| Router markers | none | detailed routing started, see the record | 35,870 after one round | sign-off routing |
+| DRC beyond a stock block | none | not yet routed | 1,451 markers in 16 rules | sign-off drc |
+| LVS | clean | not yet routed | 3,687 shorts, 0 opens | sign-off lvs |
 | Antennas | none | | N/A: no antenna rules for this kit | sign-off antenna |
-| RTL against the layout | pass | 7 of 7 items on a synthesized netlist with `-nofsm -nordff` | 2,074 registers differ | sign-off rtl |
+| RTL against the layout | pass | 7 of 7 items on R6's synthesized netlist with `-nofsm -nordff` | 2,074 registers differ | sign-off rtl |
 | Equivalence, gate simulation, crossings, structure | pass | | pass | sign-off |
 | Scan shift, four-state | pass | | pass on the routed netlist | own checks |
-| SLVT share | at most 25% | | 0% | `layout_checks` |
+| SLVT share | at most 25% | 0% through placement; SLVT free for the repairs from the tree on, share not yet counted | 0% | `layout_checks` |
 | Utilization, routed | at most 53% | | 52.1% | `layout_checks` |
 | Clock trunk layers | M6 and M7 only | held there by the global router | not built | `layout_checks` |
 | Hand-off views | from a signed-off layout | | made from R4 and read back (`make views`) | `make views` |
