@@ -1,6 +1,13 @@
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# SLVT joins the database here (flow.mk): the tree's cells are SLVT, and the repairs from here on
+# may use it.
+if { [[ord::get_db] findMaster $::env(CLOCK_TREE_BUFFER)] eq "NULL" } {
+  read_lef -library $::env(SLVT_LEF)
+  puts "cts_pre: SLVT LEF read into the database"
+}
+
 # macro clock pins
 # Each macro clock pin (25 fF) is taken off here and gets a leaf buffer of its own in the tree below.
 set ::macro_clock_pins {}

@@ -34,14 +34,14 @@ design-files:
 	@test -n "$(strip $(DESIGN_FILES))" || { echo "flow: $(DESIGN_JSON) lists no files" >&2; exit 1; }
 	@for f in $(DESIGN_FILES); do test -f $$f || { echo "flow: $$f from $(DESIGN_JSON) is missing" >&2; exit 1; }; done
 
-# Yosys reads the LVT and RVT libraries only, so that its netlist does not depend on SLVT, which
-# only the repairs from the tree on may use: with the SLVT libraries loaded as well, Yosys numbered
-# some nets differently and two scan inputs came out unconstrained after placement. The database
-# that synthesis ends with is made afterwards with every library, so that it holds the SLVT LEF for
-# the tree. Every later stage runs after it and finds its results up to date.
+# Synthesis runs with the LVT and RVT libraries only, so that neither its netlist nor the database
+# that it ends with holds SLVT, which only the tree and the repairs from the tree on use; the tree
+# stage reads the SLVT LEF into the database (cts_pre.tcl). With the SLVT libraries loaded, Yosys
+# numbered some nets differently, and with the SLVT LEF in the database through placement two scan
+# inputs came out unconstrained (runs R10 and R12); why was not found. Every later stage runs after
+# synthesis and finds its results up to date.
 synth: design-files
-	$(ORFS) $(RESULTS)/1_2_yosys.v ASAP7_USE_VT='LVT RVT'
-	$(ORFS) synth
+	$(ORFS) synth ASAP7_USE_VT='LVT RVT'
 
 floorplan: synth
 	$(ORFS) floorplan

@@ -217,5 +217,21 @@ listed as a weakness of the scan stitch.
       0 overflowed edges, 1,686,920 um
       core sinks   SS 419.9 to 473.2 ps, mean 448.0; sample sinks 123.0 to 165.9 ps
       first route: setup -241.9 ps, 545 endpoints, TNS -25.5 ns
-      timing repair at global route (600 iterations, SLVT free): setup -17.4 ps
-      hold repair at global route: -11.7 ps on 4,192 endpoints within the 20 ps margin, then positive
+      first route: core_rst_n +64.5 ps, smp_rst_n +18.5 ps; hold -11.7 ps
+      first route: clock pin slew worst 70.7 ps at a column node's input (core_clk_tree_s3_r010/A),
+                   15 pins over 60
+      timing repair at global route (SLVT free): setup -17.4 ps on one endpoint (490 resized, 445 of
+                   them VT swaps, 15 buffers)
+      hold repair at global route to a 5 ps margin: 269 endpoints, 291 hold buffers, +5.0 ps
+      after the incremental route: no overflow
+
+The global route's hold repair first ran with the tree stage's 20 ps margin:
+the stage calls the repair once for setup and hold together, and the hold
+part went on for over 700 iterations, one buffer each, from +4 to +9 ps of
+slack (it does not stop at ``-max_iterations``), so the stage was stopped
+twice and run again with a margin of 5 ps at global route
+(``GRT_HOLD_SLACK_MARGIN``, ``7164c2c``). The tree stage and the first route
+are the same in all three attempts; the figures above are the third's.
+
+Detailed routing started at 17:39 on cores 0 to 7 at 8 threads
+(``320efd7``: at most 20 rounds).
