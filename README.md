@@ -33,6 +33,9 @@ into detailed routing (record [runs/r8_spine.rst](runs/r8_spine.rst)).
   hold back 5% instead of 15%; with its parasitics the core sinks arrive at
   420 to 473 ps and both reset pins keep their bounds, and timing repair
   there, with SLVT free for repair, takes setup from -242 ps to -17 ps.
+  R10's synthesis and placement ran with the SLVT libraries and LEF loaded
+  (barred from use); from `1856380` the flow adds SLVT at the tree stage
+  only, and run R12 checks that flow through placement.
 * Run R4, the flow of `a5542a4` (synthesis `6f26a06`, sign-off at
   `3d56434`): the tree builder's tree, 1 ns long. Record:
   [runs/r4_clock_groups.rst](runs/r4_clock_groups.rst). The picture above
@@ -80,17 +83,21 @@ mutants (two survivors caught by new runs, three left), the constraints in
 both modes with every exception reasoned and every crossing listed, the reset
 pins' bound ending at the first synchronizer stage in func mode only, scan
 stitching, the floorplan, taps, macros and power grid connectivity, the clock
-structure (one gating level, local leaf gates, no delay chains), the
-hand-off view scripts with their read-back, and the integration notes.
+structure (one gating level, local leaf gates, no delay chains, a spine of
+equal branches above them), a global route without overflow, the hand-off
+view scripts with their read-back, and the integration notes.
 
-Open, each in `signoff/pending` with its figure: the clock tree's upper
-levels, which are slow and spread with the global route's parasitics (634 ps
-mean, 186 ps of spread), and with them timing at global route, the mean
-core latency against 400 ps and both reset pins' bounds,
-detailed routing to convergence (routing, DRC, LVS), the IR drop and the
-`rtl` comparison on a routed layout of the current flow, core and port
-register skew, the ECO stage, views of a passing layout, and three surviving
-mutants.
+Open, each in `signoff/pending` with its figure: timing (R10: -17 ps after
+repair at global route, not yet read on a routed layout), the mean core
+latency against 400 ps (421.5 ps at the tree stage), clock slew at global
+route (70.7 ps on 15 pins), detailed routing to convergence (routing, DRC,
+LVS), the IR drop and the `rtl` comparison on a routed layout of the current
+flow, core and port register skew, the SLVT share on a routed layout, the
+ECO stage, views of a passing layout, and three surviving mutants. Found and
+not explained: with the SLVT LEF in the database through placement, two scan
+inputs (`u_regs.cfg_noise_floor[11]`, `u_regs.cfg_pivot_floor[25]`) come out
+unconstrained; the flow therefore adds SLVT only at the tree stage, and run
+R10, placed before that change, carries the two.
 
 ## Tools
 
