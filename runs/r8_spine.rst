@@ -234,4 +234,47 @@ twice and run again with a margin of 5 ps at global route
 are the same in all three attempts; the figures above are the third's.
 
 Detailed routing started at 17:39 on cores 0 to 7 at 8 threads
-(``320efd7``: at most 20 rounds).
+(``320efd7``: at most 20 rounds). Its first round:
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 33388.      (R4: 50,953 after its first round)
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    274      0    190      0    103      0     90      0
+    EOL                  0      0   1209      0    239      0    210      0     19      0      3      0      3
+    Metal Spacing       32      0    634      0   1916      0    543      0     26      0     58      0      3
+    Recheck             42      0   7285      0   4583      0   1335      0    451      0    185      0     41
+    Short                0      2   2174     68    487     21    800     29    337     29    366     15     55
+    eolKeepOut           0      0   7374      0    861      0   1149      0    120      0     18      0      9
+    [INFO DRT-0267] cpu time = 02:52:41, elapsed time = 00:23:04, memory = 24802.54 (MB), peak = 25412.05 (MB)
+    Total wire length = 1384152 um.
+
+The round took 23 minutes (R4: 40) and 25.4 GB at its peak (R4: 47.6 GB).
+Most markers are on M2 and M3 (end-of-line keep-out, recheck, shorts), where
+the pins are. The later rounds had not ended when this record was written;
+the router's log is ``5_2_route.log`` of the run's build folder.
+
+Run R12: the flow through placement
+-----------------------------------
+
+R12 runs the flow of the final commits from synthesis through placement
+(cores 8 to 13, 6 threads) to check the SLVT handling:
+
+.. code-block:: text
+
+    synthesis with LVT and RVT only    1_2_yosys.v equal to R6's (MD5 b08f54b6...)
+    SLVT LEF in the database from synthesis (f4aa8cf)
+        ci_place: fail constrained: Warning: There are 2 unconstrained endpoints.
+        ci_place: fail constrained:   u_regs.cfg_noise_floor[11]$_SDFFE_PP0P_/SI
+        ci_place: fail constrained:   u_regs.cfg_pivot_floor[25]$_SDFFE_PP0P_/SI
+    SLVT LEF read at the tree stage only (1856380)
+        ci_place: 55092 timing endpoints
+        ci_place: pass
+        check_floorplan: slvt: 0.0% of cells (0)
+        check_floorplan: pass
+
+The same two scan inputs were unconstrained after R10's placement, whose
+synthesis had the SLVT libraries loaded, so the SLVT LEF in the database
+through placement is what the two follow; why was not found. The tree stage
+of the final flow reads the SLVT LEF (``flow/cts_pre.tcl``); R12's tree
+stage on that flow has not been run.
