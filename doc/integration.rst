@@ -214,7 +214,12 @@ The tree stage figures use placement parasitics, and the others come from
 the final layout. The models' figures include the long-life derates. Run R4
 misses the skew and transition limits, so the parent cannot yet balance to a
 single insertion delay. The flow has since replaced R4's tree by its own
-(Specification, Clock tree), which no routed run has measured yet.
+(Specification, Clock tree), which no routed run has measured yet. With
+placement parasitics run R10's tree clocks the core registers at 399 to
+437 ps at SS (mean 421.5 ps) and the sample registers at 119 to 155 ps; with
+the global route's parasitics at 420 to 473 ps and 123 to 166 ps. These are
+not the block's insertion delays for the parent, which come from the final
+layout's models.
 
 Resets
 ------

@@ -296,9 +296,12 @@ middle halves each branch.
 Port registers are balanced to the mean arrival of the tree.
 
 The flow builds the tree itself (``flow/clock_tree.tcl``), and the tree
-builder of the flow does not run. The trunk is four BUFx24 buffers spaced
-evenly from 5 um inside the east edge to the middle of the core domain. Below
-it every register is clocked by a leaf driver:
+builder of the flow does not run. Its buffers and gates are SLVT. The trunk
+is four BUFx24 buffers: the first beside the east pin, the others evenly
+spaced on the path from there south on M7 to a rail 3 um above the south
+edge and west along it on M6 to the middle of the core domain, since M6
+along the middle of the block carries the long horizontal buses. Below the
+trunk every register is clocked by a leaf driver:
 
 - each clock gate of the netlist is split by placement into leaf gates
   (ICGx8DC) of at most 32 registers within 20 um, each with the gate's own
@@ -308,14 +311,20 @@ it every register is clocked by a leaf driver:
 - each macro clock pin (25 fF) has a leaf buffer of its own beside the pin.
 
 There is one level of gating, so a register is never behind two gates. The
-leaf drivers are joined in clusters with one BUFx24 each, with fanouts of 6,
-8, 6 and 3 from the leaves up and cluster spans of at most 40, 80 and 120 um
-on the first three levels, until the last trunk buffer drives two buffers,
-one for each half of the domain, each through a repeater. Every register and
-macro is therefore the same number of buffers below the split, and no branch
-carries delay buffers. ``smp_clk`` gets the same structure below a BUFx24
-beside its west pin, without repeaters. Global routing keeps every clock net
-above the leaf drivers on M6 and M7.
+core domain's tree above the leaf drivers is a spine. From the last trunk
+buffer the rail is halved east and west twice more into columns at most
+60 um wide, with each node on the rail at its part's middle; a column's node
+stands at the column's centre, reached north on M7; each column is halved
+north and south into taps of at most 64 um on a side. A tap has BUFx24 tap
+buffers side by side at its centre, each for at most four first-level
+buffers, and a first-level BUFx24 drives at most 8 leaf drivers within
+40 um. Every part of one depth has the same size, so every branch of a depth
+has the same length, every register and macro is the same number of buffers
+below the split, and no branch carries delay buffers. ``smp_clk`` has
+first-level buffers of the same kind below a BUFx24 beside its west pin and
+a twin of it on the same input, each driving the first-level buffers of its
+half of the strip. Global routing keeps every clock net above the leaf
+drivers on M6 and M7.
 
 The first stage of each reset synchronizer stands beside its reset pin with
 no buffer between them, because the pin's bound counts its port budget from
