@@ -251,8 +251,23 @@ Detailed routing started at 17:39 on cores 0 to 7 at 8 threads
 
 The round took 23 minutes (R4: 40) and 25.4 GB at its peak (R4: 47.6 GB).
 Most markers are on M2 and M3 (end-of-line keep-out, recheck, shorts), where
-the pins are. The later rounds had not ended when this record was written;
-the router's log is ``5_2_route.log`` of the run's build folder.
+the pins are. The second round (iteration 1) took 23 minutes more:
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 4087.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    109      0     31      0      3      0     13      0
+    EOL                  0    196      0     46      0     80      0      5      0      4      0      0
+    Metal Spacing       14     47      0    705      0     96      0      5      0      4      0      0
+    Recheck             25    509      0    398      0     51      0      0      0      0      0      0
+    Short                0     98      1     91      1    102      0      8      0      6      0      3
+    eolKeepOut           0    867      0    178      0    343      0     33      0     15      0      0
+    [INFO DRT-0267] cpu time = 02:44:59, elapsed time = 00:22:55, memory = 24774.09 (MB), peak = 26229.05 (MB)
+
+(R3's second round had risen to 48,553.) The later rounds had not ended when
+this record was written; the router's log is ``5_2_route.log`` of the run's
+build folder.
 
 Run R12: the flow through placement
 -----------------------------------

@@ -201,12 +201,12 @@ estimates.
      - ``r8_spine.rst``
    * - R10
      - ``d49c9d3`` from synthesis, ``7164c2c`` global route, ``320efd7`` detailed route
-     - detailed routing, first round ended (later rounds running at this record)
+     - detailed routing, two rounds ended (later rounds running at this record)
      - -2.2 after the tree; -241.9 at the first global route, -17.4 after repair there
      - -0.0 after the tree; -25.5 at the first global route
      - -0.9 after 18,222 hold buffers; +5.0 at global route after 291 more
      - none after 15 rounds
-     - 33,388 router markers after the first round
+     - 33,388 router markers after the first round, 4,087 after the second
      - 128,776
      - see the record
      - ``r8_spine.rst``

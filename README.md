@@ -65,7 +65,7 @@ The run table is [runs/runs.rst](runs/runs.rst).
 | Static IR drop at SS (estimate: typical-only SRAM models) | 2% | 1.79% VDD, 1.67% VSS with the register file straps, own analysis on R4's placement | 2.72% VDD, 2.56% VSS | own `analyze_power_grid` / sign-off ir |
 | Power at SS (estimate: typical-only SRAM models) | | | 119.2 mW | sign-off power |
 | Global routing overflow | none | none (R6: 393 edges) | 21 edges | flow log |
-| Router markers | none | 33,388 after the first round (later rounds running at this commit) | 35,870 after one round | router log / sign-off routing |
+| Router markers | none | 33,388 after the first round, 4,087 after the second (later rounds running at this commit) | 35,870 after one round | router log / sign-off routing |
 | DRC beyond a stock block | none | not yet routed | 1,451 markers in 16 rules | sign-off drc |
 | LVS | clean | not yet routed | 3,687 shorts, 0 opens | sign-off lvs |
 | Antennas | none | | N/A: no antenna rules for this kit | sign-off antenna |
