@@ -25,10 +25,11 @@ export PROJ_MACROS = *proj* *u_rf.*
 # SLVT: synthesis runs without it (flow.mk), its LEF joins the database at the tree (cts_pre.tcl),
 # placement has it barred (DONT_USE in flow.mk), and the tree's cells and the repairs after the
 # tree and at global route use it (flow/slvt.tcl), up to the specification's cap of 25% of cells,
-# which check_floorplan and sign-off count. The fill cells stay LVT and RVT.
+# which check_floorplan and sign-off count. The fill cells come in all three, since the filler
+# placer needs a filler of each cell's Vt beside it (DPL-0050 on SLVTN without the SLVT ones, run
+# R10).
 export ASAP7_USE_VT = LVT RVT SLVT
 export SLVT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-override FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) $(addsuffix R,$(FILL_CELLS_T))
 export CORNER = WC
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export SYNTH_ARGS = -noabc
