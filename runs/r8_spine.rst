@@ -265,9 +265,59 @@ the pins are. The second round (iteration 1) took 23 minutes more:
     eolKeepOut           0    867      0    178      0    343      0     33      0     15      0      0
     [INFO DRT-0267] cpu time = 02:44:59, elapsed time = 00:22:55, memory = 24774.09 (MB), peak = 26229.05 (MB)
 
-(R3's second round had risen to 48,553.) The later rounds had not ended when
-this record was written; the router's log is ``5_2_route.log`` of the run's
-build folder.
+(R3's second round had risen to 48,553.) The router then converged:
+
+.. code-block:: text
+
+    round     markers   elapsed
+    0          33,388   22:53
+    1           4,087   22:45
+    2           2,646   11:04
+    3              55    3:40
+    later           9, 9, 0
+    5_2_route   Elapsed time: 1:07:45   Peak memory: 26,858,552 KB (8 threads)
+
+The fill stage then stopped on the SLVT cells (``[ERROR DPL-0050] No fillers
+found for SLVTN.``), since the flow had left the SLVT fillers out; with the
+fillers of all three Vts (``087c93a``) it placed 288,079 fillers and the
+flow ended with ``6_final.odb``, its SPEF and the GDS.
+
+The project's own layout checks on R10's final database (``layout_checks``,
+sign-off's parasitics from the final SPEF):
+
+.. code-block:: text
+
+    slvt_share: 2.51% (4197 SLVT of 167361 cells, FILLER, DECAP and TAPCELL masters left out)
+    fail routed_utilization: 54.31%, outside 45 to 53%
+    clock_trunk_layers: core_clk: 229 trunk nets, 7544.3 um on M6 and M7, 767.2 um pin access, 650.3 um elsewhere
+    clock_trunk_layers: smp_clk: 13 trunk nets, 538.8 um on M6 and M7, 34.4 um pin access, 55.3 um elsewhere
+    clock_wire_by_layer: core_clk: 1485 nets, 38068.0 um (M2 9412.0, M3 14425.4, M4 5850.1, M5 821.0, M6 3726.8, M7 3832.7)
+    fail clock_slew: SS func core_clk: 8 pins over 60 ps, worst 83.7 ps at core_clk_tree_s1_r1/A
+    clock_slew: SS func smp_clk: worst 57.3 ps at smp_clk_tree_l1_9/A, 0 of 1655 pins over 60 ps
+    fail core_skew: SS func setup skew 94.37 ps (CRPR 30.28 ps removed)     R4: 506.5 ps
+    fail core_skew: SS func hold skew 100.35 ps (CRPR 30.28 ps removed)     R4: 508.4 ps
+    core_skew: SS func latency over 16338 register clock pins: 409.9 to 492.4 ps late, 339.2 ps early
+    fail clock_slew: TT func core_clk: 7 pins over 60 ps, worst 79.4 ps; FF func: 5 pins, 78.3 ps
+
+An own timing read of the final database with its SPEF (the flow's setup
+and SDC, ``report_checks`` at SS; not sign-off's):
+
+.. code-block:: text
+
+    core sinks 409.9 to 492.4 ps, mean 451.0; sample sinks 115.3 to 156.5 ps
+    setup -106.78 ps, TNS -6.5 ns; worst u_weight.u_beam_mem.u_macro/wd_in[13] (typical-only macro model: estimate)
+          then u_cfg_cdc.u_hold_gate.u_cell_1/ENA -83.8 ps, u_codebook.macro_ce[0] -81.1 ps
+    hold  -6.10 ps
+    core_rst_n +74.3 ps, smp_rst_n +28.5 ps
+
+The trunk layer misses are short pieces that the detailed router laid on M3
+to M5 beside the clock nets' vias (0.1 to 23 um a net, 650 um of 8,960 um on
+the core trunk nets), more than 1.5 um from a pin. The worst clock slew is at
+the input of a rail node (``core_clk_tree_s1_r1``, 109 um from the last trunk
+buffer), and the utilization is 1.3 points over the range after 18,513 hold
+buffers and the repairs. The layout-check sessions in shift mode were still
+running when this record was written, and the sign-off run on the final
+database had been started.
 
 Run R12: the flow through placement
 -----------------------------------

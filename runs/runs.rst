@@ -187,7 +187,6 @@ estimates.
      - not routed
      - 128,776
      - not routed
-     - ``r8_spine.rst``
    * - R9
      - ``9335456`` tree and repairs on R6's placement, SLVT for the repairs
      - global routing, stopped before detailed routing
@@ -198,15 +197,13 @@ estimates.
      - not routed
      - 128,776
      - not routed
-     - ``r8_spine.rst``
    * - R10
      - ``d49c9d3`` from synthesis, ``7164c2c`` global route, ``320efd7`` detailed route
-     - detailed routing, two rounds ended (later rounds running at this record)
-     - -2.2 after the tree; -241.9 at the first global route, -17.4 after repair there
-     - -0.0 after the tree; -25.5 at the first global route
-     - -0.9 after 18,222 hold buffers; +5.0 at global route after 291 more
+     - GDS (detailed routing converged); sign-off run not ended at this record
+     - -2.2 after the tree; -17.4 after repair at global route; -106.8 routed (own reading)
+     - -0.0 after the tree; -25.5 at the first global route; -6.5 routed (own reading)
+     - -0.9 after 18,222 hold buffers; +5.0 at global route after 291 more; -6.1 routed
      - none after 15 rounds
-     - 33,388 router markers after the first round, 4,087 after the second
+     - 0 router markers after seven rounds
      - 128,776
-     - see the record
-     - ``r8_spine.rst``
+     - 54.3% routed

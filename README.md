@@ -19,8 +19,13 @@ a failing path. Runs R3 and R4 took the design to GDS and through the whole
 `make signoff` (R4: SIGNOFF OPEN, 20 checks passed, everything that fails on
 the pending list). Runs R6 to R10 rebuilt the clock tree, the timing repair
 and the global route's settings; R10 is the first run since R4 whose global
-route has no overflow and whose timing nearly meets there, and it was taken
-into detailed routing (record [runs/r8_spine.rst](runs/r8_spine.rst)).
+route has no overflow and whose timing nearly meets there; its detailed
+routing converged to no markers in seven rounds (68 minutes) and the flow
+ended with GDS (record [runs/r8_spine.rst](runs/r8_spine.rst)). The sign-off
+run on R10's final database had been started but had not ended at this
+commit, so the sign-off figures below are still R4's; R10's routed figures
+come from the project's own `layout_checks` and an own timing read of the
+final database with its SPEF (flow setup, not sign-off's).
 
 * Run R10, the flow of `d49c9d3` from synthesis (`98686db` from the global
   route on, `320efd7` for detailed routing). The core clock tree is a spine:
@@ -43,7 +48,7 @@ into detailed routing (record [runs/r8_spine.rst](runs/r8_spine.rst)).
 
 The run table is [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | R10 (`d49c9d3`, global route `7164c2c`), tree and global route | R4 (`3d56434`), sign-off | Where |
+| Target | Specification | R10 (`d49c9d3`, global route `7164c2c`, fill `087c93a`), tree, global route and routed layout (own checks) | R4 (`3d56434`), sign-off | Where |
 |---|---|---|---|---|
 | Beam cycles, four lanes | at most 536 | 536 (`fcc6541`) | 536 | sign-off bench |
 | Solve cycles, four lanes | under 28,000 | 27,571 (`fcc6541`) | 27,571 | sign-off bench |
@@ -52,29 +57,29 @@ The run table is [runs/runs.rst](runs/runs.rst).
 | Coverage, lines / branches | 90% / 90% | 98.6% / 97.3% (`fcc6541`) | 98.4% / 97.1% | sign-off coverage |
 | Mutants, all / control | 85% / 70% | 93.3% / 95% (`fcc6541`) | 90% / 90% | sign-off mutants |
 | Cells after synthesis, macros included | planned size as measured | 128,776 (synthesis report, R6's netlist) | 128,867 (synthesis report; 128,854 in sign-off size) | synthesis report |
-| Mean core clock latency at SS | at most 400 ps | 421.5 ps at the tree stage (placement estimate); 448.0 ps with global-route parasitics | 1,054 ps | tree stage / global route |
-| Core clock sinks at SS | | 399.0 to 436.5 ps (16,325 sinks) at the tree stage; 419.9 to 473.2 ps at global route | 817 to 973 ps | tree stage / global route |
-| Clock pin slew at SS | 60 ps | 59.3 ps, none over, at the tree stage; 70.7 ps, 15 pins over, at global route | 554 ps at TT, 424 pins over | tree stage / global route / sign-off clocks |
-| Core reset pin bound, func SS | 0 | +64.5 ps at global route | -1,439 ps | global route / sign-off slack |
-| Sample reset pin bound, func SS | 0 | +18.5 ps at global route | | global route |
-| Setup, func SS / TT / FF | 0 | -2.2 ps after the tree; -241.9 ps (545 endpoints) at the first global route, -17.4 ps after repair there | -1.439 / -0.983 / -0.721 ns | flow / sign-off slack |
-| Hold, func SS / TT / FF | 0 | -0.9 ps after the tree (17,913 + 309 hold buffers); -11.7 ps at the first global route | -0.456 / -0.411 / -0.385 ns | flow / sign-off slack |
+| Mean core clock latency at SS | at most 400 ps | 421.5 ps at the tree stage (placement estimate); 448.0 ps with global-route parasitics; 451.0 ps routed | 1,054 ps | tree stage / global route |
+| Core clock sinks at SS | | 399.0 to 436.5 ps (16,325 sinks) at the tree stage; 419.9 to 473.2 ps at global route; 409.9 to 492.4 ps routed | 817 to 973 ps | tree stage / global route |
+| Clock pin slew at SS | 60 ps | 59.3 ps, none over, at the tree stage; 83.7 ps, 8 pins over, routed (rail node inputs) | 554 ps at TT, 424 pins over | tree stage / global route / sign-off clocks |
+| Core reset pin bound, func SS | 0 | +64.5 ps at global route; +74.3 ps routed | -1,439 ps | global route / sign-off slack |
+| Sample reset pin bound, func SS | 0 | +18.5 ps at global route; +28.5 ps routed | | global route |
+| Setup, func SS / TT / FF | 0 | -2.2 ps after the tree; -241.9 ps (545 endpoints) at the first global route, -17.4 ps after repair there; routed -106.8 ps at SS, TNS -6.5 ns (worst at the beam macro's write data: estimate) | -1.439 / -0.983 / -0.721 ns | flow / sign-off slack |
+| Hold, func SS / TT / FF | 0 | -0.9 ps after the tree (17,913 + 309 hold buffers); +5.0 ps after repair at global route (291 more); routed -6.1 ps | -0.456 / -0.411 / -0.385 ns | flow / sign-off slack |
 | Port register skew, core, SS | 55.6 ps | not yet routed | 75 ps | sign-off clocks |
-| Core skew at SS with derates, setup / hold | 80 ps | not yet routed | 506.5 / 508.4 ps (both modes) | `layout_checks` |
+| Core skew at SS with derates, setup / hold | 80 ps | 94.4 / 100.4 ps (func, routed) | 506.5 / 508.4 ps (both modes) | `layout_checks` |
 | Data slew at SS | 100 ps | repaired after the tree (2,535 buffers, nets over 100 um buffered, `scan_mode` included) | 9,796 pins over, worst 4.35 ns | sign-off electrical |
 | Static IR drop at SS (estimate: typical-only SRAM models) | 2% | 1.79% VDD, 1.67% VSS with the register file straps, own analysis on R4's placement | 2.72% VDD, 2.56% VSS | own `analyze_power_grid` / sign-off ir |
 | Power at SS (estimate: typical-only SRAM models) | | | 119.2 mW | sign-off power |
 | Global routing overflow | none | none (R6: 393 edges) | 21 edges | flow log |
-| Router markers | none | 33,388 after the first round, 4,087 after the second (later rounds running at this commit) | 35,870 after one round | router log / sign-off routing |
+| Router markers | none | 0 after seven rounds (33,388 after the first) | 35,870 after one round | router log / sign-off routing |
 | DRC beyond a stock block | none | not yet routed | 1,451 markers in 16 rules | sign-off drc |
 | LVS | clean | not yet routed | 3,687 shorts, 0 opens | sign-off lvs |
 | Antennas | none | | N/A: no antenna rules for this kit | sign-off antenna |
 | RTL against the layout | pass | 7 of 7 items on R6's synthesized netlist with `-nofsm -nordff` | 2,074 registers differ | sign-off rtl |
 | Equivalence, gate simulation, crossings, structure | pass | | pass | sign-off |
 | Scan shift, four-state | pass | | pass on the routed netlist | own checks |
-| SLVT share | at most 25% | 0% through placement; SLVT free for the repairs from the tree on, share not yet counted | 0% | `layout_checks` |
-| Utilization, routed | at most 53% | | 52.1% | `layout_checks` |
-| Clock trunk layers | M6 and M7 only | held there by the global router | not built | `layout_checks` |
+| SLVT share | at most 25% | 2.51% routed (4,197 of 167,361 cells) | 0% | `layout_checks` |
+| Utilization, routed | at most 53% | 54.31% | 52.1% | `layout_checks` |
+| Clock trunk layers | M6 and M7 only | 650 um of 8,960 um of core trunk wire off M6 and M7 beside vias (routed) | not built | `layout_checks` |
 | Hand-off views | from a signed-off layout | | made from R4 and read back (`make views`) | `make views` |
 
 Closed: the specification and reference model, the schedule proofs, the
@@ -87,13 +92,12 @@ structure (one gating level, local leaf gates, no delay chains, a spine of
 equal branches above them), a global route without overflow, the hand-off
 view scripts with their read-back, and the integration notes.
 
-Open, each in `signoff/pending` with its figure: timing (R10: -17 ps after
-repair at global route, not yet read on a routed layout), the mean core
-latency against 400 ps (421.5 ps at the tree stage), clock slew at global
-route (70.7 ps on 15 pins), detailed routing to convergence (routing, DRC,
-LVS), the IR drop and the `rtl` comparison on a routed layout of the current
-flow, core and port register skew, the SLVT share on a routed layout, the
-ECO stage, views of a passing layout, and three surviving mutants. Found and
+Open, each in `signoff/pending` with its figure: the sign-off run on R10's
+routed layout (timing, DRC, LVS, IR, `rtl`, port register skew), the mean
+core latency against 400 ps (421.5 ps at the tree stage), clock slew (83.7
+ps on 8 rail-node inputs, routed), core skew (94.4 / 100.4 ps against 80),
+the trunk layers (short router pieces off M6 and M7), routed utilization
+(54.31% against 53%), the ECO stage, views of a passing layout, and three surviving mutants. Found and
 not explained: with the SLVT LEF in the database through placement, two scan
 inputs (`u_regs.cfg_noise_floor[11]`, `u_regs.cfg_pivot_floor[25]`) come out
 unconstrained; the flow therefore adds SLVT only at the tree stage, and run
