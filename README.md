@@ -10,7 +10,7 @@ block, `fillet_bcc`, on ASAP7 at 900 MHz with 13 SRAM macros, built to a
 long-life grade (7% aging derate on top of OCV, 100 ps data and 60 ps clock
 transitions, SLVT capped at 25%).
 
-![Routed layout of run R3: macros as cyan blocks, supply straps olive, signal routing in the core; the white crosses are the detailed router's markers after its one round](doc/images/routed.png)
+![Routed layout of run R10 (make picture, from the final report's image): supply straps olive over the signal routing of the core; detailed routing ended with no markers](doc/images/routed.png)
 
 **State: not signed off.** The RTL is complete at full size and passes its
 bench, coverage and mutant bars. It was frozen at commit `59f54f2`, and the
@@ -44,7 +44,7 @@ final database with its SPEF (flow setup, not sign-off's).
 * Run R4, the flow of `a5542a4` (synthesis `6f26a06`, sign-off at
   `3d56434`): the tree builder's tree, 1 ns long. Record:
   [runs/r4_clock_groups.rst](runs/r4_clock_groups.rst). The picture above
-  is R3's routed layout, the last one drawn.
+  is R10's routed layout.
 
 The run table is [runs/runs.rst](runs/runs.rst).
 
