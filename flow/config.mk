@@ -115,6 +115,8 @@ export CTS_TRUNK_CELL = BUFx24_ASAP7_75t_SL
 export CTS_TRUNK_STAGES = 4
 # drives the reset pins' scan bypass from beside the pins
 export RESET_PIN_BUFFER = BUFx6f_ASAP7_75t_L
+# the reset pins' port buffer, ahead of the first synchronizer stage and the bypass buffer
+export RESET_PORT_BUFFER = BUFx4f_ASAP7_75t_SL
 # The leaf drivers clock at most 32 registers within 20 um, an ICGx8DC for a gated cluster and a
 # BUFx12f of about its delay for an ungated one. The first level above them has buffers for at most
 # 8 leaf drivers within 40 um, in both domains (10 gave 67 ps of slew at the leaf gates). In the sample domain the levels above have fanouts
@@ -140,10 +142,12 @@ export CLOCK_SPINE_RAIL = 3
 export CLOCK_SPINE_COLUMN = 60
 export CLOCK_SPINE_REGION = 64
 export CLOCK_SPINE_PITCH = 60
-# a tap buffer drives at most two first-level buffers (eight gave 80 ps of slew at global route,
+# a tap buffer drives at most four first-level buffers (eight gave 80 ps of slew at global route,
 # run R8; with four, the tap stage added 10 ps of spread between taps of one and of four loads,
-# routed run R10); a crowded tap gets several side by side
-export CLOCK_SPINE_TAP_FANOUT = 2
+# routed run R10; with two, run R13's routed core skew rose to 122 ps from R10's 94 and 16
+# first-level buffer inputs behind the taps reached 97 ps of slew); a crowded tap gets several
+# side by side
+export CLOCK_SPINE_TAP_FANOUT = 4
 # data nets after the tree: buffers on nets over 100 um, 20% margin on slew and capacitance
 export REPAIR_MAX_WIRE_LENGTH = 100
 export REPAIR_SLEW_MARGIN = 20
@@ -179,7 +183,14 @@ export SKIP_ANTENNA_REPAIR = 1
 # Timing is repaired again at global route with the global route's parasitics.
 export SKIP_INCREMENTAL_REPAIR = 0
 export GRT_REPAIR_ITERATIONS = 600
-export GRT_HOLD_SLACK_MARGIN = 5
+# Hold at global route is repaired to 10 ps: with 5 ps, run R13's routed database read hold misses of
+# up to 11.7 ps at FF on 39 endpoints, which the routed ECO's Vt swaps (about 6 ps at FF from an LVT
+# to an RVT scan flop) do not cover alone
+export GRT_HOLD_SLACK_MARGIN = 10
+# Data nets are repaired again at global route (route_layers.tcl) to 20% under the slew and
+# capacitance limits: run R13's detailed route read 5,672 pins over the limit at SS where its global
+# route's parasitics showed 4,039
+export GRT_REPAIR_SLEW_MARGIN = 20
 # With the tree builder's double-spacing rule on clock nets, global routing overflowed over the
 # Gram bank row by 10,887 wires after five rounds (run R1); without the rule 188 were left after
 # five. Thirty rounds took 38 minutes and still left 34 edges after the tree of run R2, so fifteen

@@ -108,7 +108,8 @@ puts "cts_pre: smp_clk_pin_buf at the west pin, [llength $loads] loads on smp_cl
 
 # reset synchronizers at their pins
 # The pin's bound ends at the first synchronizer stage and counts from the mean clock arrival, so
-# that stage stands beside the pin and the buffers that placement put on the pin's net are taken out.
+# that stage stands beside the pin, behind one port buffer, and the buffers that placement put on
+# the pin's net are taken out.
 foreach {port prefix} {core_rst_n u_core_rst.u_sync.meta smp_rst_n u_smp_rst.u_sync.meta} {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
@@ -157,8 +158,31 @@ foreach {port prefix} {core_rst_n u_core_rst.u_sync.meta smp_rst_n u_smp_rst.u_s
     error "cts_pre: no synchronizer stage named $prefix* for $port"
   }
 
+  # Sign-off wants a buffer at every digital port (electrical, port_buffers; run R13 failed it with
+  # the first stage on the pin), so a small buffer beside the pin drives the first stage and the
+  # bypass buffer below; the reset bound (+41.5 and +35.5 ps at SS in run R13) pays its delay.
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(RESET_PORT_BUFFER)] ${port}_port_buf]
+  if { [$pin_box xMin] > [$core xMax] - $units } {
+    set px [expr {[$core xMax] - [[$port_buffer getMaster] getWidth] - $units}]
+  } else {
+    set px [expr {[$core xMin] + $units}]
+  }
+  $port_buffer setLocation $px [expr {$pin_y - $units}]
+  $port_buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block ${port}_buffered]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+  }
+  [$port_buffer findITerm A] connect $net
+  [$port_buffer findITerm Y] connect $buffered
+  $port_buffer setDoNotTouch 1
+  set net $buffered
+
   # The pin's other loads (the scan bypass) are far away, so a buffer beside the pin drives them
-  # and the port sees only the first stage and that buffer.
+  # and the port buffer sees only the first stage and that buffer.
   set others {}
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] && [string first $prefix [[$iterm getInst] getName]] != 0 } {
@@ -177,8 +201,8 @@ foreach {port prefix} {core_rst_n u_core_rst.u_sync.meta smp_rst_n u_smp_rst.u_s
       $iterm connect $bypass
     }
   }
-  puts "cts_pre: $port: $removed buffers taken off, $moved synchronizer stage beside the pin,\
-    [llength $others] loads behind a buffer beside it"
+  puts "cts_pre: $port: $removed buffers taken off, a port buffer and $moved synchronizer stage\
+    beside the pin, [llength $others] loads behind a buffer beside it"
 }
 
 # own tree below the trunk and the sample pin buffer

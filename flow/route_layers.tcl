@@ -46,11 +46,21 @@ if { [info commands ::grt_global_route_stock] eq "" } {
   }
 }
 
-# Data nets were repaired after the tree. At global route repair_design walked the 166,000 nets at
-# about 30 a second (83 minutes, run R6), so it is left out there, and timing repair is capped in
-# iterations like the repair after the tree.
+# Data nets are repaired again at global route with the global route's parasitics, since nets that
+# placement saw short were routed around the Gram bank pairs (run R13: 5,672 pins over the data slew
+# limit at SS after routing, on nets with up to 204 um of wire for 43 um between pins, where the
+# repair after the tree had found none). scan_mode is held by case analysis, which hides its net
+# from the repair, so the hold is lifted for it, as after the tree. On run R13's global route the
+# repair walked the 161,000 nets in about 15 minutes at 4 threads (run R6's 83 minutes were
+# before the tree stage repaired the long nets).
 proc ::repair_design_helper { } {
-  puts "route_layers: repair_design skipped at global route, the nets were repaired after the tree"
+  # the stage bars DONT_USE_CELLS again after the first route, SLVT included
+  slvt_allow
+  puts "route_layers: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count]\
+    capacitance violations at global route before repair_design"
+  unset_case_analysis [get_ports scan_mode]
+  repair_design -verbose -slew_margin $::env(GRT_REPAIR_SLEW_MARGIN) -cap_margin $::env(GRT_REPAIR_SLEW_MARGIN)
+  set_case_analysis 0 [get_ports scan_mode]
 }
 if { [info commands ::repair_timing_helper_stock] eq "" } {
   rename ::repair_timing_helper ::repair_timing_helper_stock
@@ -59,6 +69,7 @@ if { [info commands ::repair_timing_helper_stock] eq "" } {
     # then) the repair took over 700 iterations (one buffer each) past a positive slack in run R10,
     # and the hold repair does not stop at -max_iterations. The stage calls the helper once, for setup
     # and hold together.
+    slvt_allow
     set margin $::env(HOLD_SLACK_MARGIN)
     if { "-setup" ni $args } {
       set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
@@ -68,6 +79,7 @@ if { [info commands ::repair_timing_helper_stock] eq "" } {
   }
 }
 
-# repair at global route may use SLVT, as after the tree
+# repair at global route may use SLVT, as after the tree; the stage bars DONT_USE_CELLS again after
+# the first route (run R13's repair there had SLVT barred), so the helpers above free it once more
 source $::env(FLOW_DIR)/slvt.tcl
 slvt_allow
