@@ -178,7 +178,6 @@ foreach {port prefix} {core_rst_n u_core_rst.u_sync.meta smp_rst_n u_smp_rst.u_s
   }
   [$port_buffer findITerm A] connect $net
   [$port_buffer findITerm Y] connect $buffered
-  $port_buffer setDoNotTouch 1
   set net $buffered
 
   # The pin's other loads (the scan bypass) are far away, so a buffer beside the pin drives them
@@ -240,19 +239,35 @@ if { [llength $north] } {
 }
 puts "cts_pre: smp_clk_pin_buf_north drives [llength $north] of the sample tree's top buffers"
 global_connect
+# Every cell made above must have its supply pins on the supply nets before any is kept from the
+# resizer: the database refuses connections to a kept instance, and run R14's reset port buffers,
+# kept before this global_connect, reached sign-off with their VDD and VSS pins on no net (grid
+# and ir failed).
+set unsupplied {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL" } {
+      lappend unsupplied [$iterm getName /]
+    }
+  }
+}
+if { [llength $unsupplied] } {
+  error "cts_pre: [llength $unsupplied] supply pins on no net: [lrange $unsupplied 0 9]"
+}
 
-# The tree's buffers are kept from the resizer, so that the repair after the tree neither removes
-# nor resizes them and every branch keeps its levels. The leaf gates stay free, because the repair
-# buffers their enables, and no gate is resized (ICG cells are barred from its use).
+# The tree's buffers and the reset pins' port buffers are kept from the resizer, so that the repair
+# after the tree neither removes nor resizes them and every branch keeps its levels. The leaf gates
+# stay free, because the repair buffers their enables, and no gate is resized (ICG cells are barred
+# from its use).
 set kept 0
 foreach inst [$block getInsts] {
-  if { [regexp {^(core_clk_tree_|smp_clk_tree_|core_clk_trunk|smp_clk_pin_buf)} [$inst getName]]
-    && [string match BUF* [[$inst getMaster] getName]] } {
+  if { [regexp {^(core_clk_tree_|smp_clk_tree_|core_clk_trunk|smp_clk_pin_buf|core_rst_n_port_buf|smp_rst_n_port_buf)} \
+    [$inst getName]] && [string match BUF* [[$inst getMaster] getName]] } {
     $inst setDoNotTouch 1
     incr kept
   }
 }
-puts "cts_pre: $kept clock tree buffers kept from the resizer"
+puts "cts_pre: $kept clock tree and reset port buffers kept from the resizer"
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
