@@ -254,7 +254,12 @@ Covers of the third reading:
   been read on a routed layout.
 - C3-4: the first synchronizer stage is placed beside its pin, the pin's
   buffers are taken out and a buffer beside the pin drives the scan bypass
-  (``flow/cts_pre.tcl``). Run R6's tree met the bound at the tree stage
+  (``flow/cts_pre.tcl``). The sign-off command's ``port_buffers`` item
+  failed that plan on run R13 (no buffer or pad at ``core_rst_n`` and
+  ``smp_rst_n``), so from commit ``5971759`` one BUFx4f beside each reset pin
+  drives the first stage and the bypass buffer; at run R14's tree stage the
+  bounds keep +39.8 ps (``core_rst_n``) and +11.3 ps (``smp_rst_n``) at SS
+  with placement parasitics. Run R6's tree met the bound at the tree stage
   (+89 ps) but missed it by 114 to 144 ps with the global route's parasitics
   (mean latency 634 ps, runs R6 and R6c). Run R10's spine tree with SLVT
   cells has a mean core latency of 421.5 ps at the tree stage and 448.0 ps

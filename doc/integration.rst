@@ -220,9 +220,17 @@ and 42.8 ps of worst register clock pin transition; the project's own check
 read core register latencies of 409.9 to 492.4 ps late at SS and 83.7 ps at
 eight inputs of the tree's upper nodes. Run R13's routed tree (repeaters on
 the spine) read 436.5 to 539.1 ps late and 97.1 ps at first-level buffer
-inputs in the own check. Neither layout signs off, so no models of them are
+inputs in the own check. Run R14's (four first-level buffers a tap buffer)
+read a mean ``core_clk`` arrival of 432.4 ps at SS, 30.5 ps of port register
+skew and 53.9 ps of worst register clock pin transition in sign-off, and
+436.0 to 525.6 ps late and 73.8 ps at six first-level buffer inputs in the
+own check. None of these layouts signs off, so no models of them are
 delivered, and the parent's insertion delays are to come from the models of
 a signed-off layout.
+
+Each reset pin drives one BUFx4f beside it (a buffer at every port, as
+sign-off asks), and that buffer drives the synchronizer's first stage and
+the scan bypass's buffer; the pin's input capacitance is the BUFx4f's.
 
 Resets
 ------

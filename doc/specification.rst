@@ -329,9 +329,14 @@ a twin of it on the same input, each driving the first-level buffers of its
 half of the strip. Global routing keeps every clock net above the leaf
 drivers on M6 and M7.
 
-The first stage of each reset synchronizer stands beside its reset pin with
-no buffer between them, because the pin's bound counts its port budget from
-the mean clock arrival and ends at that stage.
+The first stage of each reset synchronizer stands beside its reset pin,
+because the pin's bound counts its port budget from the mean clock arrival
+and ends at that stage. One small buffer beside the pin (a BUFx4f) drives
+that stage and the scan bypass's buffer: the sign-off command wants a buffer
+or pad at every digital port (its ``electrical`` check, ``port_buffers``),
+which the plan's unbuffered pin fails, and the buffer's delay of about 20 ps
+at SS comes out of the bound's slack (``core_rst_n`` +39.8 ps and
+``smp_rst_n`` +11.3 ps at run R14's tree stage with the buffer).
 
 ``smp_clk`` enters at the west edge and its tree stays within the sample
 strip. It has no skew target beyond the setup and hold margins.

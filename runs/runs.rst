@@ -223,3 +223,14 @@ estimates.
      - 128,776
      - 53.5% routed
      - ``r13_eco.rst``
+   * - R14
+     - R13's placement (``1856380`` from synthesis); ``5971759`` from the tree on (reset port buffers, tap fanout four, slew repair at global route, Vt ECO for setup, slew and hold)
+     - GDS; sign-off: SIGNOFF FAIL (23 passed; failed: grid and ir on the port buffers' unsupplied pins, mended in ``2e15345``, and drc on 2 V1.S.2 markers; open: slack (setup), electrical)
+     - -24.3 after the tree; -29.4 after repair at global route; -137.4 routed before the ECO; -2.2 sign-off (3 endpoints)
+     - -0.3 after the tree; -16.9 routed before the ECO; -0.003 sign-off
+     - +10.0 after 10,703 hold buffers; +7.8 at global route after 979 more; -6.8 routed before the ECO; +2.4 sign-off (FF)
+     - none after 15 rounds
+     - 0 router markers after the 7th iteration; 2 DRC markers (V1.S.2) beyond stock on 130 of 650 windows
+     - 128,776
+     - 54.7% routed
+     - ``r14_grt_repair.rst``

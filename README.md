@@ -10,43 +10,38 @@ block, `fillet_bcc`, on ASAP7 at 900 MHz with 13 SRAM macros, built to a
 long-life grade (7% aging derate on top of OCV, 100 ps data and 60 ps clock
 transitions, SLVT capped at 25%).
 
-![Routed layout of run R13 (make picture, from the final report's image): supply straps olive over the signal routing of the core](doc/images/routed.png)
+![Routed layout of run R14 (make picture, from the final report's image): supply straps olive over the signal routing of the core](doc/images/routed.png)
 
 **State: not signed off.** The RTL is complete at full size and passes its
 bench, coverage and mutant bars. It was frozen at commit `59f54f2`, and the
 one change since (`30334a9`, the solve unit's final value registered) quotes
-a failing path. The first sign-off run on a routed layout since R4, on run
-R10's final database, passes LVS (metal traced to the cells' pins; the kit
-has no device deck), the static IR drop, the clock checks, the routing check
-and the RTL comparison, and fails on timing (setup -106.8 ps at SS, hold
--9.4 ps at FF), data slew (5,738 pins over 100 ps) and one DRC marker on the
-sampled windows (record [runs/r13_eco.rst](runs/r13_eco.rst)). Run R13 adds
-the routed ECO stage and is the run of record: its sign-off run (`signoff
-run --record` from `42c9adc`) passed 25 checks, among them LVS, DRC on the
-sampled windows, IR, clocks, routing, `rtl` and setup in both modes at every
-corner, and left hold at FF (-11.7 ps on 39 endpoints) and data slew (5,672
-pins at SS, and no buffer at the two reset pins) open; it read SIGNOFF FAIL
-only because the DRC check's pending row had nothing left to cover, and that
-row is gone. The table gives R13's figures, from that run unless marked.
+a failing path. Run R14 is the run of record: its sign-off run (`signoff
+run --record` from `5971759`, the commit that made the layout) read SIGNOFF FAIL
+with 23 checks passed, among them LVS, the clocks, routing, `rtl`, power and
+hold in both modes at every corner. It failed `grid` and `ir` on four supply
+pins of the two reset port buffers left on no net (mended in `2e15345`, not
+yet routed) and `drc` on two V1.S.2 markers on the sampled windows; setup
+(-2.2 ps at SS on 3 endpoints) and data slew (516 pins at SS) stay open. The
+table gives R14's figures, from that run unless marked
+(record [runs/r14_grt_repair.rst](runs/r14_grt_repair.rst)).
 
-* Run R13: run R12's placement (the flow of `1856380` from synthesis), the
-  tree and routing of `3d00e1e` (spine repeaters every 60 um, two
-  first-level buffers a tap buffer, hold repaired to 10 ps after the tree),
-  and the ECO of `42c9adc`: on the extracted routed layout the resizer swaps
-  Vt on failing paths (1,184 cells, setup -117.6 to +5.1 ps in its own
-  reading), and a separate process applies the swaps to the routed
-  database, so no wire changes. Hold misses that need buffers and the data
-  slew misses stay: the ECO's in-place detailed route of new buffers went
-  from no markers to 2.9 million in its first pass and is switched off.
-* Run R10, the flow of `d49c9d3` from synthesis (`7164c2c` from the global
-  route on, `320efd7` for detailed routing): the spine tree without
+* Run R14: run R13's placement (run R12's, the flow of `1856380` from
+  synthesis) and the flow of `5971759` from the tree on: a port buffer at
+  each reset pin, four first-level buffers a tap buffer, data nets repaired
+  again at global route with its parasitics (5,854 buffers), hold there to
+  10 ps, and an ECO whose Vt round also swaps slew-violating drivers to SLVT
+  and the cells of hold-short paths to RVT (1,349 swaps; no wire changes).
+* Run R13: R12's placement, the tree and routing of `3d00e1e` (two
+  first-level buffers a tap buffer), the Vt-only ECO of `42c9adc`; record
+  [runs/r13_eco.rst](runs/r13_eco.rst).
+* Run R10, the flow of `d49c9d3` from synthesis: the spine tree without
   repeaters, no ECO; record [runs/r8_spine.rst](runs/r8_spine.rst).
 * Run R4, the flow of `a5542a4`: the tree builder's tree, 1 ns long; record
   [runs/r4_clock_groups.rst](runs/r4_clock_groups.rst).
 
 The run table is [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | R13 (`42c9adc` ECO on the routing of `3d00e1e`), sign-off unless marked | R10 (`d49c9d3`, routing `7164c2c`/`320efd7`, fill `087c93a`), sign-off unless marked | Where |
+| Target | Specification | R14 (`5971759` from the tree on R13's placement), sign-off unless marked | R13 (`42c9adc` ECO on the routing of `3d00e1e`), sign-off unless marked | Where |
 |---|---|---|---|---|
 | Beam cycles, four lanes | at most 536 | 536 | 536 | sign-off bench |
 | Solve cycles, four lanes | under 28,000 | 27,571 | 27,571 | sign-off bench |
@@ -55,54 +50,54 @@ The run table is [runs/runs.rst](runs/runs.rst).
 | Coverage, lines / branches | 90% / 90% | 98.6% / 97.3% | 98.6% / 97.3% | sign-off coverage |
 | Mutants, all / control | 85% / 70% | 93.3% / 95% | 93.3% / 95% | sign-off mutants |
 | Cells after synthesis, macros included | planned size as measured | 128,763 | 128,763 | sign-off size |
-| Mean core clock latency at SS | at most 400 ps (tree acceptance) | 458.2 ps at the tree stage (placement parasitics); 434.6 ps sign-off | 421.5 ps at the tree stage; 410.7 ps sign-off | tree stage / sign-off clocks |
-| Core register latency at SS, own reading |  | 436.5 to 539.1 ps late (own, routed) | 409.9 to 492.4 ps late (own, routed) | `layout_checks` |
-| Clock pin slew | 60 ps at every pin of both trees, every corner | 43.3 ps sign-off (register clock pins); 97.1 ps at SS on 16 first-level buffer inputs (own) | 42.8 ps sign-off (register clock pins); 83.7 ps at SS on 8 rail-node inputs (own) | sign-off clocks / `layout_checks` |
-| Port register skew | within the command's bound | 39.5 ps | 31.9 ps | sign-off clocks |
-| Core skew at SS with derates, setup / hold | 80 ps | 122.3 / 129.2 ps (own); 93.5 ps sign-off figure | 94.4 / 100.4 ps (own); 74.9 ps sign-off figure | `layout_checks` / sign-off clocks |
-| Core reset pin bound, func SS | 0 | +41.5 ps (sample reset pin +35.5 ps) | +74.3 ps (own reading, routed) | sign-off slack |
-| Setup, func SS / TT / FF | 0 | +5.1 / +80.0 / +100.5 ps (estimate: typical-only SRAM views) | -106.8 / +77.8 / +99.2 ps (273 endpoints at SS, TNS -6.5 ns; estimate: typical-only SRAM views) | sign-off slack |
-| Hold, func SS / TT / FF | 0 | +18.4 / +7.2 / -11.7 ps | +23.0 / +3.0 / -9.4 ps (22 endpoints at FF) | sign-off slack |
-| Setup / hold, shift, worst corner | 0 | setup +507.1 / +705.5 / +815.0, hold +18.4 / +7.2 / -11.7 ps (SS / TT / FF) | -564.6 / -82.5 ps at SS, both on core_rst_n (constraint faults, mended in `bdb869e`) | sign-off slack |
-| Data slew at SS / TT / FF | 100 ps | 5,672 / 2,686 / 1,868 pins over, worst 473 ps; reset pins without port buffers | 5,738 / 2,705 / 1,868 pins over, worst 456 ps | sign-off electrical |
-| Static IR drop at SS (estimate: typical-only SRAM models) | 2% | 1.80% | 1.80% | sign-off ir |
-| Power at SS (estimate: typical-only SRAM models) |  | 122.2 mW | 121.6 mW | sign-off power |
+| Mean core clock latency at SS | at most 400 ps (tree acceptance) | 454.6 ps at the tree stage (placement parasitics); 432.4 ps sign-off | 458.2 ps at the tree stage; 434.6 ps sign-off | tree stage / sign-off clocks |
+| Core register latency at SS, own reading |  | 436.0 to 525.6 ps late (own, routed) | 436.5 to 539.1 ps late (own, routed) | `layout_checks` |
+| Clock pin slew | 60 ps at every pin of both trees, every corner | 53.9 ps sign-off (register clock pins); 73.8 ps at SS on 6 first-level buffer inputs (own) | 43.3 ps sign-off; 97.1 ps at SS on 16 first-level buffer inputs (own) | sign-off clocks / `layout_checks` |
+| Port register skew | within the command's bound | 30.5 ps | 39.5 ps | sign-off clocks |
+| Core skew at SS with derates, setup / hold | 80 ps | 107.6 / 119.5 ps (own); 81.3 ps sign-off figure | 122.3 / 129.2 ps (own); 93.5 ps sign-off figure | `layout_checks` / sign-off clocks |
+| Core reset pin bound, func SS | 0 | +27.7 ps through the port buffer (sample reset pin +20.4 ps) | +41.5 ps (sample reset pin +35.5 ps), no port buffer | sign-off slack |
+| Setup, func SS / TT / FF | 0 | -2.2 ps (3 endpoints, TNS -3.0 ps) / +67.5 / +90.6 ps (estimate: typical-only SRAM views) | +5.1 / +80.0 / +100.5 ps | sign-off slack |
+| Hold, func SS / TT / FF | 0 | +17.7 / +11.6 / +2.4 ps | +18.4 / +7.2 / -11.7 ps | sign-off slack |
+| Setup / hold, shift, worst corner | 0 | setup +475.5 / +687.6 / +804.2, hold +17.7 / +11.6 / +2.4 ps (SS / TT / FF) | setup +507.1 / +705.5 / +815.0, hold +18.4 / +7.2 / -11.7 ps | sign-off slack |
+| Data slew at SS / TT / FF | 100 ps | 516 / 362 / 313 pins over, worst 415 ps; every port buffered | 5,672 / 2,686 / 1,868 pins over, worst 473 ps; reset pins without port buffers | sign-off electrical |
+| Static IR drop at SS (estimate: typical-only SRAM models) | 2% | not measured: the analysis stopped on the two port buffers' unsupplied pins | 1.80% | sign-off ir |
+| Supply connections | every cell's supply pins on their nets | 4 pins on no net (the reset port buffers) | pass | sign-off grid |
+| Power at SS (estimate: typical-only SRAM models) |  | 122.5 mW | 122.2 mW | sign-off power |
 | Global routing overflow | none | none | none | flow log |
-| Router markers | none | 0 after eight rounds (33,524 after the first) | 0 after seven rounds | router log / sign-off routing |
-| DRC beyond a stock block | none | none on 130 of 650 windows | 1 marker (V1.S.2) on 130 of 650 windows | sign-off drc |
+| Router markers | none | 0 after the 7th iteration (34,679 after the first pass) | 0 after eight rounds | router log / sign-off routing |
+| DRC beyond a stock block | none | 2 markers (V1.S.2) on 130 of 650 windows | none on 130 of 650 windows | sign-off drc |
 | LVS | clean | pass | pass | sign-off lvs |
 | Antennas | none | N/A: no antenna rules for this kit | N/A | sign-off antenna |
-| RTL against the layout | pass | pass (7 of 7; 525 of 55,280 compare points rest on random cycles) | pass (525 of 55,280 compare points on random cycles) | sign-off rtl |
+| RTL against the layout | pass | pass (7 of 7; 525 of 55,280 compare points rest on random cycles) | pass (7 of 7) | sign-off rtl |
 | Equivalence, gate simulation, crossings, structure | pass | pass | pass | sign-off |
-| Scan shift, four-state | pass | pass (8 chains, 17,807 flops) / pass, on the final netlist | not run on the final netlist | own checks |
-| SLVT share | at most 25% | 1.75% (own) | 2.51% (own) | `layout_checks` |
-| Utilization, routed | at most 53% | 53.52% (own) | 54.31% (own; 54.31% sign-off) | `layout_checks` |
-| Clock trunk layers | M6 and M7 only | 639 um of core trunk wire off M6 and M7 beside vias (own) | 650 um of core trunk wire off M6 and M7 beside vias (own) | `layout_checks` |
+| Scan shift, four-state | pass | pass (8 chains, 17,807 flops) / pass, on the final netlist | pass / pass | own checks |
+| SLVT share | at most 25% | 3.37% (own) | 1.75% (own) | `layout_checks` |
+| Utilization, routed | at most 53% | 54.68% (own; 54.68% sign-off) | 53.52% (own) | `layout_checks` |
+| Clock trunk layers | M6 and M7 only | 693 um of core trunk wire off M6 and M7 beside vias (own) | 639 um (own) | `layout_checks` |
 | Hand-off views | from a signed-off layout | not made (no signed-off layout) | not made | `make views` |
 
 Closed: the specification and reference model, the schedule proofs, the
 full-size RTL at four lanes, the bench with the cycle goals, coverage and
 mutants (three survivors left), the constraints in both modes with every
-exception reasoned and every crossing listed (the shift mode's reset pins
-timed at the shift period since `bdb869e`), scan stitching, the floorplan,
+exception reasoned and every crossing listed, scan stitching, the floorplan,
 taps, macros and power grid, the clock structure (one gating level, local
 leaf gates, no delay chains, a spine of equal branches above them), a global
-route without overflow, detailed routing to no markers, LVS, the static IR
-drop, setup in both modes at every corner (run R13, with the routed ECO's Vt
-swaps; estimate where a path touches a macro), the hand-off view scripts with
-their read-back, and the integration notes.
+route without overflow, detailed routing to no markers, LVS, hold in both
+modes at every corner and a buffer at every port (run R14), the hand-off view
+scripts with their read-back, and the integration notes.
 
-Open, each in `signoff/pending` with its figure (run R13 unless named):
-hold at FF (-11.7 ps on 39 endpoints, the Gram banks' macro address inputs,
-which need hold buffers that the ECO does not yet route), data slew (5,672
-pins over 100 ps at SS on nets detoured around the Gram bank pairs), buffers
-at the two reset pins (sign-off's `port_buffers`; the plan put each
-synchronizer's first stage at its pin), clock slew (97.1 ps on 16 pins,
-own check), core skew (122.3 / 129.2 ps against 80, own check), the trunk
-layers (639 um of short router pieces off M6 and M7), routed utilization
-(53.52% against 53%), the mean core latency against the tree's acceptance
-figure of 400 ps (434.6 ps at SS in sign-off), views of a passing layout, and
-three surviving mutants.
+Open, each in `signoff/pending` with its figure (run R14 unless named):
+setup at SS (-2.2 ps on 3 endpoints from `u_regs.rd_addr` to the Gram banks'
+port clock gates, every cell SLVT, against about 105 ps of clock spread
+between the spine's east and west halves), data slew (516 pins over 100 ps
+at SS on nets that need buffers after routing), the reset port buffers'
+supply pins (`grid`, and `ir`, which could not count them; mended in
+`2e15345`, not yet run), two V1.S.2 DRC markers, clock slew (73.8 ps on 6
+pins, own check), core skew (107.6 / 119.5 ps against 80, own check), the
+trunk layers (693 um of short router pieces off M6 and M7), routed
+utilization (54.68% against 53%), the mean core latency against the tree's
+acceptance figure of 400 ps (432.4 ps at SS in sign-off), views of a passing
+layout, and three surviving mutants.
 Found and not explained: with the SLVT LEF in the database through
 placement, two scan inputs (`u_regs.cfg_noise_floor[11]`,
 `u_regs.cfg_pivot_floor[25]`) come out unconstrained, so the flow adds SLVT
