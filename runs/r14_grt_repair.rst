@@ -162,7 +162,12 @@ on VDD and VSS. That tree is not routed or signed off yet.
 
 The two V1.S.2 markers (corner-to-corner spacing of two V1 cuts with M2
 end-caps) are the rule that left one marker in run R10; the detailed router
-does not model it.
+does not model it. Each of the three lies inside a leaf clock gate
+ICGx8DC_ASAP7_75t_SL (R14: ``u_lane_array.u_odd_icg.u_cell_8`` and
+``u_lane_array.u_solve.g_buffer[4].u_entry_icg.u_cell_2``; R10:
+``u_lane_array.u_solve.g_buffer[29].u_entry_icg.u_cell``), found by the
+markers' coordinates against the final databases' instance outlines, so the
+vias on that cell's pins are the next place to look.
 
 Not done in this run: views (no signed-off layout), a second ECO round with
 buffers for the 516 slew pins and the setup path (the ECO routes no new
