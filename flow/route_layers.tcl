@@ -51,8 +51,9 @@ if { [info commands ::grt_global_route_stock] eq "" } {
 # limit at SS after routing, on nets with up to 204 um of wire for 43 um between pins, where the
 # repair after the tree had found none). scan_mode is held by case analysis, which hides its net
 # from the repair, so the hold is lifted for it, as after the tree. On run R13's global route the
-# repair walked the 161,000 nets in about 15 minutes at 4 threads (run R6's 83 minutes were
-# before the tree stage repaired the long nets).
+# repair at a margin of 10% walked the 161,000 nets in 1,116 s at 4 threads (4,276 buffers); in
+# run R14, at 20%, it took about 95 minutes at 8 threads (5,854 buffers; the stage's 8,309 s less
+# its timed steps).
 proc ::repair_design_helper { } {
   # the stage bars DONT_USE_CELLS again after the first route, SLVT included
   slvt_allow

@@ -59,8 +59,10 @@ inserted 5,854 buffers on 3,115 nets and resized 1,543 cells (+2.1% cell
 area); setup read -339.3 ps at the start of the timing repair after it,
 which took it to -29.4 ps (2,284 resized, 2,194 of them Vt swaps, 43 buffers) and hold
 to +7.8 ps with 979 hold buffers (977 endpoints under 10 ps). The stage took
-8,309 s at 8 threads, most of it in ``repair_design`` (about 100 nets a
-second) and the hold repair (1,328 s).
+8,309 s at 8 threads, most of it in ``repair_design`` (about 5,700 s, the
+stage's time less its timed steps, about 28 nets a second) and the hold
+repair (1,328 s). The same repair at a margin of 10% on R13's global route
+took 1,116 s at 4 threads and inserted 4,276 buffers (trial, state not kept).
 
 Detailed route, fill and ECO
 ----------------------------
