@@ -206,18 +206,31 @@ export DETAILED_ROUTE_END_ITERATION = 19
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl
 
-# ECO on the routed database (eco.tcl): after the fill stage's copy, with the extracted parasitics;
-# at most ECO_ROUNDS rounds, each judged by the next round's extraction. A round's detailed route
-# passes over the whole block (on run R10's database its first pass had reached 20% after 7.5
-# minutes at 4 threads, with 28 GB, when the trial was stopped to free memory), so one round runs.
-# On R10's routed database the Vt swaps alone took setup from -106.8 to +5.0 ps (322 cells), and
-# the slew repair put 1,104 buffers on 2,442 nets.
-export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
-export ECO_ROUNDS = 1
-# On run R13 the round's detailed route went from no markers at 20% of its first pass to 2,939,347
-# at 70% (24 minutes, 34 GB) and was stopped; why was not found. Until it is, the stage swaps Vt
-# only (ECO_REROUTE = 0), which changes no wire, and hold and slew misses that need buffers stay.
-export ECO_REROUTE = 0
+# ECO on the routed database (eco.tcl): after the fill stage's copy, with the extracted parasitics.
+# First a round of Vt swaps, which changes no wire (on R10's routed database the swaps alone took
+# setup from -106.8 to +5.0 ps with 322 cells). Then, with ECO_REROUTE = 1, a rerouting round in a
+# process of its own (eco_reroute.tcl): buffers along detoured nets over the slew limit, the
+# resizer's slew, setup and hold repair, the changed nets and their neighbours' nets routed again
+# globally (the router's incremental mode, which gives them guides) and in detail, and the V1
+# corner check (v1_corner.tcl). On run R13 a rerouting round that copied the split nets' guides to
+# the new nets instead left the detailed router with 2.9 million markers at 70% of its first pass.
+export ECO_REROUTE = 1
+# Detoured nets: a load over the slew limit whose routed path is at least ECO_DETOUR_MIN_UM and
+# ECO_DETOUR_RATIO times the pins' distance takes a buffer every ECO_DETOUR_SEGMENT_UM along the
+# path. On R14's routed database 405 of the 466 pins over the limit lay on such paths.
+export ECO_DETOUR_MIN_UM = 80
+export ECO_DETOUR_RATIO = 1.5
+export ECO_DETOUR_SEGMENT_UM = 60
+export ECO_DETOUR_BUFFER = BUFx4f_ASAP7_75t_L
+# With ECO_NEIGHBOUR_NETS = 1, cells within ECO_NEIGHBOUR_UM across (and a row above and below) a
+# new or moved cell have their signal nets routed again too (see eco_reroute.tcl: off, since on
+# R14's database it made the route as heavy as a whole block's). A detailed route that stops on
+# DRT-1231 (a pin without an access point) runs again with that pin's net unrouted, up to
+# ECO_ROUTE_RETRIES times; on R14's database one such pin, a scan flop's SE, routed on the retry.
+export ECO_NEIGHBOUR_NETS = 0
+export ECO_NEIGHBOUR_UM = 1.0
+export ECO_ROUTE_RETRIES = 4
+export ECO_V1_PASSES = 2
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 3
 export ECO_SLEW_MARGIN = 0

@@ -1,37 +1,19 @@
 # ECO on the routed database: the last setup, hold and slew misses, repaired with the extracted
-# parasitics of the routed layout and routed again in place.
+# parasitics of the routed layout.
 # Sourced after the fill stage's copy of the routed database (POST_DENSITY_FILL_TCL, stage 6_1_fill),
-# so that the final report, the GDS and sign-off read the result. A round:
+# so that the final report, the GDS and sign-off read the result (6_1_fill.odb).
 #  1. extract the routed layout (the platform's extraction rules) and read the result for each corner
-#  2. stop if setup, hold and data slew meet (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, the SDC's limits)
-#  3. take the fillers out, repair setup by Vt swaps (SLVT free), then by sizing, then slew and
-#     hold, legalize only the new and resized cells, drop the wires of every net whose pins changed
-#     or moved, give each new net the guides of the nets that it splits, route those nets in detail
-#     and place the fillers again
-# No incremental global route runs: on run R10's routed database it was still in maze routing after
-# 45 minutes for 2,446 nets, even with five rounds against congestion, while the routed database
-# keeps every net's guides.
+#  2. the Vt round (eco_round_vt): setup, slew and hold repaired by Vt swaps alone, which change no
+#     wire; a separate OpenROAD process applies them to the routed database
+#  3. with ECO_REROUTE = 1, the rerouting round (eco_reroute.tcl, a process of its own on the Vt
+#     round's result): buffers on detoured nets, slew, setup and hold repair with new and resized
+#     cells, the changed nets routed again globally and in detail, and the V1 corner check
 # The resizer sees the extracted parasitics on the nets that it does not change and none on the
-# nets that it makes, so each round is judged by the next round's extraction (the last by the final
-# report's and by sign-off's), and ECO_ROUNDS rounds run at most. Every round writes its figures to
-# the log ("eco: round N ...").
+# nets that it makes, so each round is judged by the next extraction (the last by the final
+# report's and by sign-off's). Every round writes its figures to the log ("eco: round ...").
 
+source $::env(FLOW_DIR)/eco_lib.tcl
 source $::env(FLOW_DIR)/slvt.tcl
-
-proc eco_env { name default } {
-  if { [info exists ::env($name)] && $::env($name) ne "" } {
-    return $::env($name)
-  }
-  return $default
-}
-
-# the corners that the stage loaded
-proc eco_corners { } {
-  if { [info exists ::env(CORNERS)] && $::env(CORNERS) ne "" } {
-    return $::env(CORNERS)
-  }
-  return {}
-}
 
 proc eco_extract { round } {
   if { $round == 0 && [eco_env ECO_SPEF_0 ""] ne "" } {
@@ -61,237 +43,6 @@ proc eco_extract { round } {
     }
   }
   file delete -force $::env(DESIGN_NAME).totCap
-}
-
-# setup and hold slack in the SDC's units (ps), and the count of slew violations
-proc eco_figures { round } {
-  set setup [worst_slack -max]
-  set hold [worst_slack -min]
-  set tns [total_negative_slack -max]
-  set slews [sta::max_slew_violation_count]
-  set caps [sta::max_capacitance_violation_count]
-  puts [format "eco: round %d setup %.1f ps (TNS %.1f ps), hold %.1f ps, %d slew and %d capacitance violations" \
-    $round $setup $tns $hold $slews $caps]
-  return [list $setup $hold $slews $caps]
-}
-
-# a master's footprint: its name without the Vt, since the kit's cells of one function and size
-# have the same outline and pins in every Vt
-proc eco_footprint { master } {
-  regsub {_ASAP7_75t_(SL|L|R)$} [$master getName] "" name
-  return $name
-}
-
-# every placed instance's footprint and location, and every signal net's pins
-proc eco_snapshot { } {
-  set insts [dict create]
-  set nets [dict create]
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    dict set insts [$inst getName] [list [eco_footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  foreach net [$block getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [$iterm getName /]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set nets [$net getName] [lsort $pins]
-  }
-  return [list $insts $nets]
-}
-
-# the nets whose pins changed, or whose instances were added, resized or moved (a Vt swap alone
-# keeps the wires)
-proc eco_touched_nets { before } {
-  lassign $before insts nets
-  set block [ord::get_db_block]
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [eco_footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
-    if { [dict exists $insts $name] && [dict get $insts $name] eq $now } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] } {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    set name [$net getName]
-    if { [dict exists $touched $name] } {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [$iterm getName /]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    if { ![dict exists $nets $name] || [dict get $nets $name] ne [lsort $pins] } {
-      dict set touched $name $net
-    }
-  }
-  return [dict values $touched]
-}
-
-# Guides for the nets that the round made: a new net takes the guides of the old nets that it
-# reaches through its pins, through chains of new buffers too, since it carries part of their
-# connections; its route then stays within the area that the global route gave them.
-proc eco_guides { before } {
-  lassign $before insts nets
-  set block [ord::get_db_block]
-  # the old net of every old pin
-  set old_net [dict create]
-  dict for {name pins} $nets {
-    foreach pin $pins {
-      dict set old_net $pin $name
-    }
-  }
-  set made 0
-  set without 0
-  foreach net [$block getNets] {
-    if { [$net isSpecial] || [dict exists $nets [$net getName]] || [llength [$net getGuides]] > 0 } {
-      continue
-    }
-    # breadth-first over new instances from this net to old pins
-    set sources [dict create]
-    set seen_nets [list [$net getName]]
-    set queue [list $net]
-    while { [llength $queue] > 0 } {
-      set current [lindex $queue 0]
-      set queue [lrange $queue 1 end]
-      foreach iterm [$current getITerms] {
-        set pin [$iterm getName /]
-        set inst [$iterm getInst]
-        if { [dict exists $insts [$inst getName]] } {
-          if { [dict exists $old_net $pin] } {
-            dict set sources [dict get $old_net $pin] 1
-          }
-          continue
-        }
-        foreach other [$inst getITerms] {
-          set other_net [$other getNet]
-          if { $other_net ne "NULL" && ![$other_net isSpecial] && [$other_net getName] ni $seen_nets } {
-            lappend seen_nets [$other_net getName]
-            lappend queue $other_net
-          }
-        }
-      }
-      foreach bterm [$current getBTerms] {
-        if { [dict exists $old_net [$bterm getName]] } {
-          dict set sources [dict get $old_net [$bterm getName]] 1
-        }
-      }
-    }
-    set copied 0
-    foreach source [dict keys $sources] {
-      set source_net [$block findNet $source]
-      if { $source_net eq "NULL" } {
-        continue
-      }
-      foreach guide [$source_net getGuides] {
-        odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
-        incr copied
-      }
-    }
-    if { $copied == 0 } {
-      incr without
-    } else {
-      incr made
-    }
-  }
-  if { $without > 0 } {
-    error "eco: $without new nets reach no old net with guides"
-  }
-  return $made
-}
-
-proc eco_round { round } {
-  set block [ord::get_db_block]
-  set before [eco_snapshot]
-  remove_fillers
-  # The resizer's setup repair stops with a crash (signal 11) on a database read from disk unless
-  # the global router's incremental mode has started; the round never ends it (see above).
-  global_route -start_incremental
-  slvt_allow
-
-  # Slew and capacitance first: after a setup repair the resizer builds the buffer trees from the
-  # global router's state and stopped there (RSZ-0074, run R10's database).
-  unset_case_analysis [get_ports scan_mode]
-  repair_design -verbose -slew_margin [eco_env ECO_SLEW_MARGIN 0] -cap_margin [eco_env ECO_SLEW_MARGIN 0]
-  set_case_analysis 0 [get_ports scan_mode]
-
-  # Setup by Vt swaps first: a cell of another Vt has the same footprint and pins, so its wires stay.
-  repair_timing -setup -verbose -setup_margin [eco_env ECO_SETUP_MARGIN 5] -sequence vt_swap \
-    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_size_down -skip_last_gasp \
-    -skip_buffer_removal -max_iterations [eco_env ECO_SETUP_ITERATIONS 300] -repair_tns 100
-  puts [format "eco: round %d after the Vt swaps setup %.1f ps" $round [worst_slack -max]]
-  # then sizing and buffers where Vt swaps were not enough, whose nets are routed again
-  if { [worst_slack -max] < 0 } {
-    repair_timing -setup -verbose -setup_margin [eco_env ECO_SETUP_MARGIN 5] \
-      -max_iterations [eco_env ECO_SIZE_ITERATIONS 100] -skip_buffer_removal -skip_pin_swap \
-      -skip_gate_cloning
-  }
-  repair_timing -hold -verbose -hold_margin [eco_env ECO_HOLD_MARGIN 3] \
-    -max_iterations [eco_env ECO_HOLD_ITERATIONS 300]
-  puts [format "eco: round %d after repair setup %.1f ps, hold %.1f ps (new nets without parasitics)" \
-    $round [worst_slack -max] [worst_slack -min]]
-
-  # only the new and resized cells move: the rest, Vt swaps included, stay where the routes expect them
-  lassign $before insts nets
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $insts $name] && [lindex [dict get $insts $name] 0] eq [eco_footprint [$inst getMaster]] \
-      && [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-
-  set touched [eco_touched_nets $before]
-  set clock_touched 0
-  foreach net $touched {
-    if { [$net getSigType] eq "CLOCK" } {
-      incr clock_touched
-    }
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-  set guided [eco_guides $before]
-  puts "eco: round $round rerouting [llength $touched] nets ($clock_touched clock nets), $guided new nets\
-    guided by the nets that they split"
-
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_${round}_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/6_0_eco_maze.log \
-    -droute_end_iter [eco_env ECO_ROUTE_END_ITERATION 19] -verbose 1
-  if { ![design_is_routed] } {
-    error "eco: round $round left unrouted nets"
-  }
-  orfs_write_db $::env(RESULTS_DIR)/6_0_eco_${round}_routed.odb
-  filler_placement $::env(ECO_FILL_CELLS)
-  global_connect
-  check_placement
 }
 
 # The same cell in another Vt (R, L or SL), or "" if the kit has none loaded.
@@ -540,7 +291,7 @@ proc eco_round_vt { round } {
   puts $out "write_db {$::env(RESULTS_DIR)/6_1_fill.odb}"
   close $out
   puts "eco: round $round, [llength $swaps] Vt swaps written to $list_file"
-  set log [exec openroad -no_init -no_splash -exit $script 2>@1]
+  set log [exec [eco_env OPENROAD_EXE openroad] -no_init -no_splash -exit $script 2>@1]
   puts $log
   if { ![regexp {eco apply: (\d+) Vt swaps} $log -> applied] || $applied != [llength $swaps] } {
     error "eco: the swaps were not applied to the routed database"
@@ -548,36 +299,24 @@ proc eco_round_vt { round } {
 }
 
 set_propagated_clock [all_clocks]
-set rounds [eco_env ECO_ROUNDS 2]
-if { ![eco_env ECO_REROUTE 1] } {
-  # Vt swaps only, on the extraction of the routed database
-  eco_extract 0
-  eco_figures 0
-  eco_round_vt 1
-  # 6_1_fill.odb is the routed database with the swaps (eco_round_vt); this session's copy has lost
-  # the wires of the swapped cells' nets and is not written
-  return
+eco_extract 0
+eco_figures 0
+eco_round_vt 1
+# 6_1_fill.odb is now the routed database with the swaps (eco_round_vt); this session's copy has
+# lost the wires of the swapped cells' nets and is not written
+if { [eco_env ECO_REROUTE 0] } {
+  set threads [eco_env NUM_CORES 1]
+  set log $::env(LOG_DIR)/6_0_eco_rr.log
+  set ::env(ECO_RR_LOG) $log
+  puts "eco: rerouting round in a process of its own, log $log"
+  if { [catch { exec [eco_env OPENROAD_EXE openroad] -no_init -no_splash -exit -threads $threads $::env(FLOW_DIR)/eco_reroute.tcl \
+    >& $log } message] } {
+    puts [exec tail -n 40 $log]
+    error "eco: the rerouting round failed: $message"
+  }
+  set text [exec grep "^eco: " $log]
+  puts $text
+  if { ![regexp {eco: round rr written} $text] } {
+    error "eco: the rerouting round wrote no database"
+  }
 }
-set round 0
-while { 1 } {
-  # the last round's result is extracted and timed by the final report and by sign-off
-  if { $round > 0 && $round >= $rounds } {
-    puts "eco: $rounds rounds run; the final report extracts the result"
-    break
-  }
-  eco_extract $round
-  lassign [eco_figures $round] setup hold slews caps
-  if { $setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 } {
-    puts "eco: round $round meets setup, hold and the slew and capacitance limits"
-    break
-  }
-  if { $round >= $rounds } {
-    puts "eco: $rounds rounds run, misses left"
-    break
-  }
-  report_checks -path_delay max -format full_clock_expanded -digits 1
-  report_checks -path_delay min -format full_clock_expanded -digits 1
-  incr round
-  eco_round $round
-}
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
