@@ -214,6 +214,7 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl
 # globally (the router's incremental mode, which gives them guides) and in detail, and the V1
 # corner check (v1_corner.tcl). On run R13 a rerouting round that copied the split nets' guides to
 # the new nets instead left the detailed router with 2.9 million markers at 70% of its first pass.
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_REROUTE = 1
 # Detoured nets: a load over the slew limit whose routed path is at least ECO_DETOUR_MIN_UM and
 # ECO_DETOUR_RATIO times the pins' distance takes a buffer every ECO_DETOUR_SEGMENT_UM along the
