@@ -308,6 +308,8 @@ if { [eco_env ECO_REROUTE 0] } {
   set threads [eco_env NUM_CORES 1]
   set log $::env(LOG_DIR)/6_0_eco_rr.log
   set ::env(ECO_RR_LOG) $log
+  # the round's input has the wires of round 0's extraction (a Vt swap moves none)
+  set ::env(ECO_RR_SPEF) [eco_env ECO_SPEF_0 $::env(RESULTS_DIR)/6_0_eco_0.spef]
   puts "eco: rerouting round in a process of its own, log $log"
   if { [catch { exec [eco_env OPENROAD_EXE openroad] -no_init -no_splash -exit -threads $threads $::env(FLOW_DIR)/eco_reroute.tcl \
     >& $log } message] } {

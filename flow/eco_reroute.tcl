@@ -1,6 +1,7 @@
 # ECO round with new and resized cells on the routed database, run by eco.tcl in an OpenROAD
 # process of its own after the Vt round (ECO_REROUTE = 1), on the Vt round's result.
-#  1. load ECO_RR_IN (the routed database with the Vt swaps) and extract it for each corner
+#  1. load ECO_RR_IN (the routed database with the Vt swaps) and read ECO_RR_SPEF, the extraction
+#     that the Vt round made of the same wires, for each corner
 #  2. take the fillers out and start the global router's incremental mode
 #  3. buffer the detoured nets whose pins miss the slew limit (eco_rr_detours), then repair slew
 #     and capacitance, setup (sizing and buffers) and hold with the extracted parasitics
@@ -23,20 +24,15 @@ load_design [eco_env ECO_RR_IN 6_1_fill.odb] 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-if { [eco_env ECO_RR_SPEF ""] ne "" } {
-  # a test of the round: the extraction of its input from an earlier run
-  foreach corner [eco_corners] {
-    read_spef -corner $corner $::env(ECO_RR_SPEF)
-  }
-} else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/6_0_eco_rr.spef
-  write_spef $spef
-  foreach corner [eco_corners] {
-    read_spef -corner $corner $spef
-  }
-  file delete -force $::env(DESIGN_NAME).totCap
+# The extraction of the Vt round's input (the same wires): extract_parasitics in this session made
+# the detailed route after the round see 2.2 million markers at 30% of its first pass in run R15's
+# first try, as the round of run R13, which also extracted in its own session, saw 2.9 million;
+# the trials that read an extraction from a file (R14's database) routed.
+if { [eco_env ECO_RR_SPEF ""] eq "" || ![file exists $::env(ECO_RR_SPEF)] } {
+  error "eco: the rerouting round needs the extraction of its input (ECO_RR_SPEF)"
+}
+foreach corner [eco_corners] {
+  read_spef -corner $corner $::env(ECO_RR_SPEF)
 }
 eco_figures rr_start
 
