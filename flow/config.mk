@@ -214,8 +214,13 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl
 # globally (the router's incremental mode, which gives them guides) and in detail, and the V1
 # corner check (v1_corner.tcl). On run R13 a rerouting round that copied the split nets' guides to
 # the new nets instead left the detailed router with 2.9 million markers at 70% of its first pass.
+# In run R15 the rerouting round's detailed route stopped with DRT-1231 at 60% of its first pass,
+# and its retry in the same session ended with 6,490 markers (3,694 shorts, new nets against old
+# ones) that stayed from its 3rd to its 19th iteration, the count that the stopped try had reached;
+# a retry needs a process of its own, from the database as it stood before the route. Until then
+# the stage runs the Vt round only (ECO_REROUTE = 0).
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
-export ECO_REROUTE = 1
+export ECO_REROUTE = 0
 # Detoured nets: a load over the slew limit whose routed path is at least ECO_DETOUR_MIN_UM and
 # ECO_DETOUR_RATIO times the pins' distance takes a buffer every ECO_DETOUR_SEGMENT_UM along the
 # path. On R14's routed database 405 of the 466 pins over the limit lay on such paths.
