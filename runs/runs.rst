@@ -234,3 +234,14 @@ estimates.
      - 128,776
      - 54.7% routed
      - ``r14_grt_repair.rst``
+   * - R15
+     - R14's placement; ``2e15345`` from the tree on (reset port buffers' supply pins connected), Vt ECO of ``e4eb765``; the rerouting ECO round of ``9513f90`` tried on its routed database and left off
+     - GDS; sign-off: SIGNOFF FAIL (23 passed; failed: grid and ir on their pending rows, under which nothing failed any more, and both passed in a ``--only grid,ir`` run without the rows; open: drc (the 2 V1.S.2 markers of R14), slack (setup), electrical)
+     - -24.3 after the tree; -29.4 after repair at global route; -137.4 routed before the ECO; -2.2 sign-off (3 endpoints)
+     - -0.3 after the tree; -16.9 routed before the ECO; -0.003 sign-off
+     - +10.0 after 10,703 hold buffers; +7.8 at global route after 979 more; -6.8 routed before the ECO; +2.4 sign-off (FF)
+     - none after 15 rounds
+     - 0 router markers after the 7th iteration; 2 DRC markers (V1.S.2) beyond stock on 130 of 650 windows
+     - 128,776
+     - 54.7% routed
+     - ``r15_eco_reroute.rst``

@@ -10,27 +10,37 @@ block, `fillet_bcc`, on ASAP7 at 900 MHz with 13 SRAM macros, built to a
 long-life grade (7% aging derate on top of OCV, 100 ps data and 60 ps clock
 transitions, SLVT capped at 25%).
 
-![Routed layout of run R14 (make picture, from the final report's image): supply straps olive over the signal routing of the core](doc/images/routed.png)
+![Routed layout of run R15 (make picture, from the final report's image): supply straps olive over the signal routing of the core](doc/images/routed.png)
 
 **State: not signed off.** The RTL is complete at full size and passes its
 bench, coverage and mutant bars. It was frozen at commit `59f54f2`, and the
 one change since (`30334a9`, the solve unit's final value registered) quotes
-a failing path. Run R14 is the run of record: its sign-off run (`signoff
-run --record` from `5971759`, the commit that made the layout) read SIGNOFF FAIL
+a failing path. Run R15 is the run of record: its sign-off run (`signoff
+run --record` from `e4eb765`, the commit that made its ECO) read SIGNOFF FAIL
 with 23 checks passed, among them LVS, the clocks, routing, `rtl`, power and
-hold in both modes at every corner. It failed `grid` and `ir` on four supply
-pins of the two reset port buffers left on no net (mended in `2e15345`, not
-yet routed) and `drc` on two V1.S.2 markers on the sampled windows; setup
-(-2.2 ps at SS on 3 endpoints) and data slew (516 pins at SS) stay open. The
-table gives R14's figures, from that run unless marked
-(record [runs/r14_grt_repair.rst](runs/r14_grt_repair.rst)).
+hold in both modes at every corner. It failed `grid` and `ir` only on their
+pending rows, which no longer had a failure under them (the reset port
+buffers' supply pins are connected now); a `signoff run --only grid,ir` with
+those rows out of `signoff/pending` passed both (IR drop 1.80%). `drc` stays
+open on the two V1.S.2 markers of R14. Setup (-2.2 ps at SS on 3 endpoints) and data slew (516 pins
+over 100 ps at SS) stay open, as in R14. The table gives R15's figures, from
+that run unless marked (record
+[runs/r15_eco_reroute.rst](runs/r15_eco_reroute.rst)).
 
+* Run R15: run R14's placement and the flow of `2e15345` from the tree on
+  (the reset port buffers' supply pins connected), the Vt-only ECO of
+  `e4eb765`. Its layout repeats R14's but for those supply connections. A
+  rerouting ECO round (`flow/eco_reroute.tcl`: buffers along detoured nets,
+  sizing, the changed nets routed again, V1 corner spacing kept) was tried on
+  R14's and R15's routed databases and is set off: its detailed route stopped
+  on DRT-1231, and the retry in the same session left 6,490 markers.
 * Run R14: run R13's placement (run R12's, the flow of `1856380` from
   synthesis) and the flow of `5971759` from the tree on: a port buffer at
   each reset pin, four first-level buffers a tap buffer, data nets repaired
   again at global route with its parasitics (5,854 buffers), hold there to
   10 ps, and an ECO whose Vt round also swaps slew-violating drivers to SLVT
-  and the cells of hold-short paths to RVT (1,349 swaps; no wire changes).
+  and the cells of hold-short paths to RVT (1,349 swaps; no wire changes);
+  record [runs/r14_grt_repair.rst](runs/r14_grt_repair.rst).
 * Run R13: R12's placement, the tree and routing of `3d00e1e` (two
   first-level buffers a tap buffer), the Vt-only ECO of `42c9adc`; record
   [runs/r13_eco.rst](runs/r13_eco.rst).
@@ -41,40 +51,40 @@ table gives R14's figures, from that run unless marked
 
 The run table is [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | R14 (`5971759` from the tree on R13's placement), sign-off unless marked | R13 (`42c9adc` ECO on the routing of `3d00e1e`), sign-off unless marked | Where |
+| Target | Specification | R15 (`2e15345` from the tree on R14's placement, Vt ECO of `e4eb765`), sign-off unless marked | R14 (`5971759` from the tree on R13's placement), sign-off unless marked | Where |
 |---|---|---|---|---|
 | Beam cycles, four lanes | at most 536 | 536 | 536 | sign-off bench |
 | Solve cycles, four lanes | under 28,000 | 27,571 | 27,571 | sign-off bench |
-| Diagonal read to first scaled element | at most 20 cycles | 19 (`124184d`, RTL unchanged since) | 19 | `scripts/rsqrt_latency.py` |
+| Diagonal read to first scaled element | at most 20 cycles | 19 (`124184d`, RTL unchanged since) | 19 (`124184d`, RTL unchanged since) | `scripts/rsqrt_latency.py` |
 | Bench items | all pass | 14 of 14 | 14 of 14 | sign-off bench |
 | Coverage, lines / branches | 90% / 90% | 98.6% / 97.3% | 98.6% / 97.3% | sign-off coverage |
 | Mutants, all / control | 85% / 70% | 93.3% / 95% | 93.3% / 95% | sign-off mutants |
 | Cells after synthesis, macros included | planned size as measured | 128,763 | 128,763 | sign-off size |
-| Mean core clock latency at SS | at most 400 ps (tree acceptance) | 454.6 ps at the tree stage (placement parasitics); 432.4 ps sign-off | 458.2 ps at the tree stage; 434.6 ps sign-off | tree stage / sign-off clocks |
-| Core register latency at SS, own reading |  | 436.0 to 525.6 ps late (own, routed) | 436.5 to 539.1 ps late (own, routed) | `layout_checks` |
-| Clock pin slew | 60 ps at every pin of both trees, every corner | 53.9 ps sign-off (register clock pins); 73.8 ps at SS on 6 first-level buffer inputs (own) | 43.3 ps sign-off; 97.1 ps at SS on 16 first-level buffer inputs (own) | sign-off clocks / `layout_checks` |
-| Port register skew | within the command's bound | 30.5 ps | 39.5 ps | sign-off clocks |
-| Core skew at SS with derates, setup / hold | 80 ps | 107.6 / 119.5 ps (own); 81.3 ps sign-off figure | 122.3 / 129.2 ps (own); 93.5 ps sign-off figure | `layout_checks` / sign-off clocks |
-| Core reset pin bound, func SS | 0 | +27.7 ps through the port buffer (sample reset pin +20.4 ps) | +41.5 ps (sample reset pin +35.5 ps), no port buffer | sign-off slack |
-| Setup, func SS / TT / FF | 0 | -2.2 ps (3 endpoints, TNS -3.0 ps) / +67.5 / +90.6 ps (estimate: typical-only SRAM views) | +5.1 / +80.0 / +100.5 ps | sign-off slack |
-| Hold, func SS / TT / FF | 0 | +17.7 / +11.6 / +2.4 ps | +18.4 / +7.2 / -11.7 ps | sign-off slack |
-| Setup / hold, shift, worst corner | 0 | setup +475.5 / +687.6 / +804.2, hold +17.7 / +11.6 / +2.4 ps (SS / TT / FF) | setup +507.1 / +705.5 / +815.0, hold +18.4 / +7.2 / -11.7 ps | sign-off slack |
-| Data slew at SS / TT / FF | 100 ps | 516 / 362 / 313 pins over, worst 415 ps; every port buffered | 5,672 / 2,686 / 1,868 pins over, worst 473 ps; reset pins without port buffers | sign-off electrical |
-| Static IR drop at SS (estimate: typical-only SRAM models) | 2% | not measured: the analysis stopped on the two port buffers' unsupplied pins | 1.80% | sign-off ir |
-| Supply connections | every cell's supply pins on their nets | 4 pins on no net (the reset port buffers) | pass | sign-off grid |
-| Power at SS (estimate: typical-only SRAM models) |  | 122.5 mW | 122.2 mW | sign-off power |
+| Mean core clock latency at SS | at most 400 ps (tree acceptance) | 432.4 ps sign-off (the tree stage's figure was not read in R15) | 454.6 ps at the tree stage (placement parasitics); 432.4 ps sign-off | tree stage / sign-off clocks |
+| Core register latency at SS, own reading |  | 436.0 to 525.6 ps late (own, routed) | 436.0 to 525.6 ps late (own, routed) | `layout_checks` |
+| Clock pin slew | 60 ps at every pin of both trees, every corner | 53.9 ps sign-off (register clock pins); 73.8 ps at SS on 6 first-level buffer inputs (own) | 53.9 ps sign-off (register clock pins); 73.8 ps at SS on 6 first-level buffer inputs (own) | sign-off clocks / `layout_checks` |
+| Port register skew | within the command's bound | 30.5 ps | 30.5 ps | sign-off clocks |
+| Core skew at SS with derates, setup / hold | 80 ps | 107.6 / 119.5 ps (own); 81.3 ps sign-off figure | 107.6 / 119.5 ps (own); 81.3 ps sign-off figure | `layout_checks` / sign-off clocks |
+| Core reset pin bound, func SS | 0 | met (sign-off slack passes; the figure was not read in R15) | +27.7 ps through the port buffer (sample reset pin +20.4 ps) | sign-off slack |
+| Setup, func SS / TT / FF | 0 | -2.2 ps (3 endpoints, TNS -3.0 ps) / +67.5 / +90.6 ps (estimate: typical-only SRAM views) | -2.2 ps (3 endpoints, TNS -3.0 ps) / +67.5 / +90.6 ps (estimate: typical-only SRAM views) | sign-off slack |
+| Hold, func SS / TT / FF | 0 | +17.7 / +11.6 / +2.4 ps | +17.7 / +11.6 / +2.4 ps | sign-off slack |
+| Setup / hold, shift, worst corner | 0 | setup +475.5 / +687.6 / +804.2, hold +17.7 / +11.6 / +2.4 ps (SS / TT / FF) | setup +475.5 / +687.6 / +804.2, hold +17.7 / +11.6 / +2.4 ps (SS / TT / FF) | sign-off slack |
+| Data slew at SS / TT / FF | 100 ps | 516 / 362 / 313 pins over, worst 415 ps; every port buffered | 516 / 362 / 313 pins over, worst 415 ps; every port buffered | sign-off electrical |
+| Static IR drop at SS (estimate: typical-only SRAM models) | 2% | 1.80% (VSS 1.59%), from `signoff run --only grid,ir` with the supply rows out of `signoff/pending` | not measured: the analysis stopped on the two port buffers' unsupplied pins | sign-off ir |
+| Supply connections | every cell's supply pins on their nets | pass (the reset port buffers on VDD and VSS), from `signoff run --only grid,ir` with the supply rows out of `signoff/pending` | 4 pins on no net (the reset port buffers) | sign-off grid |
+| Power at SS (estimate: typical-only SRAM models) |  | 122.5 mW | 122.5 mW | sign-off power |
 | Global routing overflow | none | none | none | flow log |
-| Router markers | none | 0 after the 7th iteration (34,679 after the first pass) | 0 after eight rounds | router log / sign-off routing |
-| DRC beyond a stock block | none | 2 markers (V1.S.2) on 130 of 650 windows | none on 130 of 650 windows | sign-off drc |
+| Router markers | none | 0 after the 7th iteration (34,679 after the first pass) | 0 after the 7th iteration (34,679 after the first pass) | router log / sign-off routing |
+| DRC beyond a stock block | none | 2 markers (V1.S.2) on 130 of 650 windows, as in R14: router V1 cuts beside leaf clock gates' own cuts | 2 markers (V1.S.2) on 130 of 650 windows | sign-off drc |
 | LVS | clean | pass | pass | sign-off lvs |
-| Antennas | none | N/A: no antenna rules for this kit | N/A | sign-off antenna |
-| RTL against the layout | pass | pass (7 of 7; 525 of 55,280 compare points rest on random cycles) | pass (7 of 7) | sign-off rtl |
+| Antennas | none | N/A: no antenna rules for this kit | N/A: no antenna rules for this kit | sign-off antenna |
+| RTL against the layout | pass | pass (7 of 7; 525 of 55,280 compare points rest on random cycles) | pass (7 of 7; 525 of 55,280 compare points rest on random cycles) | sign-off rtl |
 | Equivalence, gate simulation, crossings, structure | pass | pass | pass | sign-off |
-| Scan shift, four-state | pass | pass (8 chains, 17,807 flops) / pass, on the final netlist | pass / pass | own checks |
-| SLVT share | at most 25% | 3.37% (own) | 1.75% (own) | `layout_checks` |
-| Utilization, routed | at most 53% | 54.68% (own; 54.68% sign-off) | 53.52% (own) | `layout_checks` |
-| Clock trunk layers | M6 and M7 only | 693 um of core trunk wire off M6 and M7 beside vias (own) | 639 um (own) | `layout_checks` |
-| Hand-off views | from a signed-off layout | not made (no signed-off layout) | not made | `make views` |
+| Scan shift, four-state | pass | pass (8 chains, 17,807 flops) / pass, on the final netlist | pass (8 chains, 17,807 flops) / pass, on the final netlist | own checks |
+| SLVT share | at most 25% | 3.37% (own) | 3.37% (own) | `layout_checks` |
+| Utilization, routed | at most 53% | 54.68% (own; 54.68% sign-off) | 54.68% (own; 54.68% sign-off) | `layout_checks` |
+| Clock trunk layers | M6 and M7 only | 693 um of core trunk wire off M6 and M7 beside vias (own) | 693 um of core trunk wire off M6 and M7 beside vias (own) | `layout_checks` |
+| Hand-off views | from a signed-off layout | not made (no signed-off layout) | not made (no signed-off layout) | `make views` |
 
 Closed: the specification and reference model, the schedule proofs, the
 full-size RTL at four lanes, the bench with the cycle goals, coverage and
@@ -83,27 +93,33 @@ exception reasoned and every crossing listed, scan stitching, the floorplan,
 taps, macros and power grid, the clock structure (one gating level, local
 leaf gates, no delay chains, a spine of equal branches above them), a global
 route without overflow, detailed routing to no markers, LVS, hold in both
-modes at every corner and a buffer at every port (run R14), the hand-off view
-scripts with their read-back, and the integration notes.
+modes at every corner, a buffer at every port, every cell's supply pins on
+their nets (run R15), the hand-off view scripts with their read-back, and
+the integration notes.
 
-Open, each in `signoff/pending` with its figure (run R14 unless named):
+Open, each in `signoff/pending` with its figure (run R15 unless named):
 setup at SS (-2.2 ps on 3 endpoints from `u_regs.rd_addr` to the Gram banks'
 port clock gates, every cell SLVT, against about 105 ps of clock spread
 between the spine's east and west halves), data slew (516 pins over 100 ps
-at SS on nets that need buffers after routing), the reset port buffers'
-supply pins (`grid`, and `ir`, which could not count them; mended in
-`2e15345`, not yet run), two V1.S.2 DRC markers, clock slew (73.8 ps on 6
-pins, own check), core skew (107.6 / 119.5 ps against 80, own check), the
-trunk layers (693 um of short router pieces off M6 and M7), routed
-utilization (54.68% against 53%), the mean core latency against the tree's
-acceptance figure of 400 ps (432.4 ps at SS in sign-off), views of a passing
-layout, and three surviving mutants.
+at SS; 405 of the 466 worst-corner pins of R14's routed database lie on nets
+that the global route takes round a Gram bank pair, two to four times their
+pins' distance), two V1.S.2 DRC markers (router V1 cuts 18.4 and 20.6 nm, corner to corner, from the own V1 cuts of two leaf clock gates ICGx8DC_ASAP7_75t_SL), clock slew (73.8 ps on 6 pins, own check), core skew
+(107.6 / 119.5 ps against 80, own check), the trunk layers (693 um of short
+router pieces off M6 and M7), routed utilization (54.68% against 53%), the
+mean core latency against the tree's acceptance figure of 400 ps (432.4 ps
+at SS in sign-off), views of a passing layout, and three surviving mutants.
+The ECO's rerouting round, which would buffer the detoured nets, resize on
+the setup path and keep the router's V1 cuts off the cells' own, is written
+(`flow/eco_reroute.tcl`, `flow/v1_corner.tcl`) and off: in R15 its detailed
+route stopped on DRT-1231 (a pin without an access point on a net that it
+had not changed), and its retry in the same session ended with 6,490
+markers; a retry in a fresh process is the next step.
 Found and not explained: with the SLVT LEF in the database through
 placement, two scan inputs (`u_regs.cfg_noise_floor[11]`,
 `u_regs.cfg_pivot_floor[25]`) come out unconstrained, so the flow adds SLVT
-only at the tree stage; the ECO's in-place detailed route of new buffers
-went from no markers to 2.9 million in its first pass (run R13), so the ECO
-swaps Vt only.
+only at the tree stage; an extraction (`extract_parasitics`) in the session
+that then routes in detail made that route see millions of markers (runs R13
+and R15), so the rerouting round reads its extraction from a file.
 
 ## Tools
 
