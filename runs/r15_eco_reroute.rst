@@ -30,7 +30,7 @@ which the detailed router does not model).
 
 Trials on R14's routed database (trial A: ``detailed_route`` after dropping
 the wires of 300 nets, no timing loaded; trial B: a round with the resizer
-alone, 26 new cells; trial C: the round of ``09adf47`` with the neighbours'
+alone, 26 new cells; trial C: the round of ``fd9b84b`` with the neighbours'
 nets; B and C read R14's final extraction from its file), and R15:
 
 .. list-table::
