@@ -216,11 +216,12 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl
 # the new nets instead left the detailed router with 2.9 million markers at 70% of its first pass.
 # In run R15 the rerouting round's detailed route stopped with DRT-1231 at 60% of its first pass,
 # and its retry in the same session ended with 6,490 markers (3,694 shorts, new nets against old
-# ones) that stayed from its 3rd to its 19th iteration, the count that the stopped try had reached;
-# a retry needs a process of its own, from the database as it stood before the route. Until then
-# the stage runs the Vt round only (ECO_REROUTE = 0).
+# ones) that stayed from its 3rd to its 19th iteration, the count that the stopped try had reached.
+# The round now writes its database before the detailed route, and each try of the route runs in a
+# process of its own from that database (eco_route.tcl), with the nets of the pins that earlier
+# tries named in DRT-1231 unrouted.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
-export ECO_REROUTE = 0
+export ECO_REROUTE = 1
 # Detoured nets: a load over the slew limit whose routed path is at least ECO_DETOUR_MIN_UM and
 # ECO_DETOUR_RATIO times the pins' distance takes a buffer every ECO_DETOUR_SEGMENT_UM along the
 # path. On R14's routed database 405 of the 466 pins over the limit lay on such paths.
@@ -231,8 +232,9 @@ export ECO_DETOUR_BUFFER = BUFx4f_ASAP7_75t_L
 # With ECO_NEIGHBOUR_NETS = 1, cells within ECO_NEIGHBOUR_UM across (and a row above and below) a
 # new or moved cell have their signal nets routed again too (see eco_reroute.tcl: off, since on
 # R14's database it made the route as heavy as a whole block's). A detailed route that stops on
-# DRT-1231 (a pin without an access point) runs again with that pin's net unrouted, up to
-# ECO_ROUTE_RETRIES times; on R14's database one such pin, a scan flop's SE, routed on the retry.
+# DRT-1231 (a pin without an access point) runs again, in a new process, with that pin's net
+# unrouted, up to ECO_ROUTE_RETRIES times; on R14's database one such pin, a scan flop's SE, routed
+# on the retry. ECO_V1_PASSES bounds the routes that the V1 corner check may ask for.
 export ECO_NEIGHBOUR_NETS = 0
 export ECO_NEIGHBOUR_UM = 1.0
 export ECO_ROUTE_RETRIES = 4

@@ -304,21 +304,102 @@ eco_figures 0
 eco_round_vt 1
 # 6_1_fill.odb is now the routed database with the swaps (eco_round_vt); this session's copy has
 # lost the wires of the swapped cells' nets and is not written
-if { [eco_env ECO_REROUTE 0] } {
+
+# The pins that a detailed route's log names in DRT-1231 (a pin without an access point).
+proc eco_drt_1231_pins { log } {
+  set pins {}
+  set in [open $log]
+  while { [gets $in line] >= 0 } {
+    # the router's own message; the route script's lines name DRT-1231 too
+    if { ![string match {\[ERROR DRT-1231\]*} $line] } {
+      continue
+    }
+    if { ![regexp {Pin (\S+) does not have access point} $line -> pin_name] } {
+      close $in
+      error "eco: unparsed DRT-1231 line in $log: $line"
+    }
+    lappend pins $pin_name
+  }
+  close $in
+  return $pins
+}
+
+# One OpenROAD process; returns 1 if it ended without an error.
+proc eco_child { script log } {
   set threads [eco_env NUM_CORES 1]
+  set failed [catch { exec [eco_env OPENROAD_EXE openroad] -no_init -no_splash -exit -threads $threads \
+    $::env(FLOW_DIR)/$script >& $log } message]
+  if { $failed } {
+    puts "eco: $script failed: $message (log $log)"
+    puts [exec tail -n 20 $log]
+  }
+  return [expr { !$failed }]
+}
+
+if { [eco_env ECO_REROUTE 0] } {
   set log $::env(LOG_DIR)/6_0_eco_rr.log
-  set ::env(ECO_RR_LOG) $log
   # the round's input has the wires of round 0's extraction (a Vt swap moves none)
   set ::env(ECO_RR_SPEF) [eco_env ECO_SPEF_0 $::env(RESULTS_DIR)/6_0_eco_0.spef]
+  set ::env(ECO_RR_PLACED) 6_0_eco_rr_placed.odb
   puts "eco: rerouting round in a process of its own, log $log"
-  if { [catch { exec [eco_env OPENROAD_EXE openroad] -no_init -no_splash -exit -threads $threads $::env(FLOW_DIR)/eco_reroute.tcl \
-    >& $log } message] } {
-    puts [exec tail -n 40 $log]
-    error "eco: the rerouting round failed: $message"
+  if { ![eco_child eco_reroute.tcl $log] } {
+    error "eco: the rerouting round failed"
   }
   set text [exec grep "^eco: " $log]
   puts $text
-  if { ![regexp {eco: round rr written} $text] } {
+  if { ![regexp {eco: round rr placed and globally routed} $text] } {
     error "eco: the rerouting round wrote no database"
+  }
+  # the detailed route: a process per pass and per try (eco_route.tcl)
+  set input $::env(ECO_RR_PLACED)
+  set written 0
+  for { set pass 1 } { $pass <= [eco_env ECO_V1_PASSES 2] && !$written } { incr pass } {
+    set drops {}
+    for { set try 0 } { 1 } { incr try } {
+      set drop_file $::env(RESULTS_DIR)/6_0_eco_rr_drop_${pass}.txt
+      set out [open $drop_file w]
+      foreach pin $drops {
+        puts $out $pin
+      }
+      close $out
+      set ::env(ECO_RR_PASS) $pass
+      set ::env(ECO_RR_ROUTE_IN) $input
+      set ::env(ECO_RR_ROUTE_OUT) 6_0_eco_rr_routed_${pass}.odb
+      set ::env(ECO_RR_DROP_PINS) $drop_file
+      set route_log $::env(LOG_DIR)/6_0_eco_rr_route_${pass}_${try}.log
+      puts "eco: route pass $pass try $try, log $route_log, [llength $drops] DRT-1231 pins' nets dropped"
+      set ok [eco_child eco_route.tcl $route_log]
+      if { [catch { exec grep -a "^eco: route" $route_log } text] } {
+        set text ""
+      }
+      puts $text
+      if { $ok } {
+        break
+      }
+      set new {}
+      foreach pin [eco_drt_1231_pins $route_log] {
+        if { $pin ni $drops } {
+          lappend new $pin
+        }
+      }
+      if { $new eq {} } {
+        error "eco: route pass $pass try $try failed, and not on a new DRT-1231 pin"
+      }
+      if { $try >= [eco_env ECO_ROUTE_RETRIES 4] } {
+        error "eco: route pass $pass stopped on DRT-1231 in [expr { $try + 1 }] tries"
+      }
+      lappend drops {*}$new
+      puts "eco: route pass $pass try $try stopped on DRT-1231 at $new"
+    }
+    if { [regexp {round rr written} $text] } {
+      set written 1
+    } elseif { [regexp {written for another pass} $text] } {
+      set input $::env(ECO_RR_ROUTE_OUT)
+    } else {
+      error "eco: route pass $pass wrote no database"
+    }
+  }
+  if { !$written } {
+    error "eco: the rerouting round's route wrote no final database"
   }
 }

@@ -9,16 +9,15 @@
 #     pins changed or whose cells were added, resized or moved, and end the incremental mode, which
 #     routes those nets globally and gives them guides (the round of run R13, which copied the split
 #     nets' guides to the new nets instead, left the detailed router with 2.9 million markers)
-#  5. keep the router off the places of V1 cuts too close to a cell's own V1 cut (v1_corner.tcl)
-#  6. route in detail: the router keeps every net that still has wires and routes the others
-#  7. check the V1 corners again (one more pass if any is left), place the fillers, connect the
-#     supplies and write ECO_RR_OUT
+#  5. write the result, placed and globally routed, to ECO_RR_PLACED; the detailed route, the V1
+#     corner check, the fillers and the supply connection follow in processes of their own
+#     (eco_route.tcl), started by eco.tcl, since a detailed route that stops on DRT-1231 leaves its
+#     process with a state that a second route there does not clear (run R15)
 # The figures after the round come from the final report's extraction and from sign-off.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco_lib.tcl
 source $::env(FLOW_DIR)/slvt.tcl
-source $::env(FLOW_DIR)/v1_corner.tcl
 
 load_design [eco_env ECO_RR_IN 6_1_fill.odb] 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -351,44 +350,6 @@ proc eco_rr_neighbour_nets { before margin } {
   return [dict values $found]
 }
 
-# Detailed route; on DRT-1231 (a pin without an access point) the nets of the pins named in the log
-# lose their wires too and the route runs again, at most ECO_ROUTE_RETRIES times.
-proc eco_rr_detailed_route { pass } {
-  set block [ord::get_db_block]
-  set log [eco_env ECO_RR_LOG ""]
-  for { set try 0 } { 1 } { incr try } {
-    set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_rr_drc_$pass.rpt \
-      -output_maze $::env(RESULTS_DIR)/6_0_eco_rr_maze.log \
-      -droute_end_iter [eco_env ECO_ROUTE_END_ITERATION 19] -verbose 1 } message]
-    if { !$failed } {
-      return
-    }
-    if { ![string match *DRT-1231* $message] || $log eq "" || $try >= [eco_env ECO_ROUTE_RETRIES 3] } {
-      error "eco: detailed route failed: $message"
-    }
-    set dropped 0
-    foreach line [split [exec grep -a {DRT-1231} $log] "\n"] {
-      if { ![regexp {Pin (\S+) does not have access point} $line -> pin_name] } {
-        continue
-      }
-      set slash [string last / $pin_name]
-      set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
-      if { $inst eq "NULL" } {
-        error "eco: DRT-1231 names $pin_name, which is not in the database"
-      }
-      set net [[$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] getNet]
-      if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr dropped
-      }
-    }
-    if { $dropped == 0 } {
-      error "eco: detailed route failed with DRT-1231 on pins whose nets have no wires left"
-    }
-    puts "eco: detailed route try $try stopped on DRT-1231: $dropped more nets lose their wires"
-  }
-}
-
 # --- the round ----------------------------------------------------------------------------------
 
 set before [eco_snapshot]
@@ -438,7 +399,8 @@ foreach net $touched {
 # are routed again too (clock nets keep their wires), with ECO_NEIGHBOUR_NETS = 1. On R14's
 # database that made 13,139 more nets to route and 43,614 markers after the first pass, about as
 # many as a route of the whole block, and the DRT-1231 pin was not among them, so the stage routes
-# only the changed nets and mends a DRT-1231 by dropping that net's wires (eco_rr_detailed_route).
+# only the changed nets and mends a DRT-1231 by dropping that net's wires (eco_route.tcl, in a
+# process of its own per try).
 set neighbours {}
 if { [eco_env ECO_NEIGHBOUR_NETS 0] } {
   set neighbours [eco_rr_neighbour_nets $before [expr { round([eco_env ECO_NEIGHBOUR_UM 1.0] * 1000) }]]
@@ -467,30 +429,5 @@ if { $unguided > 0 } {
   error "eco: $unguided nets to route have no guides"
 }
 
-for { set pass 1 } { 1 } { incr pass } {
-  set pairs [v1_corner_pairs]
-  puts "eco: V1 corner pass $pass: [llength $pairs] router V1 cuts closer than $::v1_corner_space nm to a\
-    cell's V1 cut (of $::v1_router_cut_count)"
-  foreach pair $pairs {
-    puts "eco:   $pair"
-  }
-  if { $pass > 1 && [llength $pairs] == 0 } {
-    break
-  }
-  if { $pass > [eco_env ECO_V1_PASSES 2] } {
-    puts "eco: [llength $pairs] V1 corner pairs left after [expr { $pass - 1 }] routes"
-    break
-  }
-  set obstructions [v1_corner_block $pairs]
-  eco_rr_detailed_route $pass
-  v1_corner_unblock $obstructions
-  if { ![design_is_routed] } {
-    error "eco: round rr left unrouted nets"
-  }
-}
-
-filler_placement $::env(ECO_FILL_CELLS)
-global_connect
-check_placement
-orfs_write_db $::env(RESULTS_DIR)/[eco_env ECO_RR_OUT 6_1_fill.odb]
-puts "eco: round rr written to [eco_env ECO_RR_OUT 6_1_fill.odb]"
+orfs_write_db $::env(RESULTS_DIR)/[eco_env ECO_RR_PLACED 6_0_eco_rr_placed.odb]
+puts "eco: round rr placed and globally routed, written to [eco_env ECO_RR_PLACED 6_0_eco_rr_placed.odb]"
