@@ -191,6 +191,17 @@ export GRT_HOLD_SLACK_MARGIN = 10
 # capacitance limits: run R13's detailed route read 5,672 pins over the limit at SS where its global
 # route's parasitics showed 4,039
 export GRT_REPAIR_SLEW_MARGIN = 20
+# After the stage's repairs, loads over the data slew limit on detoured global routes take buffers
+# along the guide's path (grt_detours.tcl): GRT_DETOUR_ROUNDS rounds of buffering and incremental
+# route, a buffer per GRT_DETOUR_SEGMENT_UM of a path that is at least GRT_DETOUR_MIN_UM long and
+# GRT_DETOUR_RATIO times the pins' distance (run R15: 405 of the 466 worst-corner pins over the
+# limit after routing lay on nets that the stage's incremental routes had sent round a Gram bank pair).
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_detours.tcl
+export GRT_DETOUR_ROUNDS = 3
+export GRT_DETOUR_MIN_UM = 80
+export GRT_DETOUR_RATIO = 1.5
+export GRT_DETOUR_SEGMENT_UM = 60
+export GRT_DETOUR_BUFFER = BUFx4f_ASAP7_75t_L
 # With the tree builder's double-spacing rule on clock nets, global routing overflowed over the
 # Gram bank row by 10,887 wires after five rounds (run R1); without the rule 188 were left after
 # five. Thirty rounds took 38 minutes and still left 34 edges after the tree of run R2, so fifteen
