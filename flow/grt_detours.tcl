@@ -10,7 +10,7 @@
 # Each round here estimates the global route's parasitics, buffers the detoured paths of the loads
 # over the limit (detour_lib.tcl, one buffer per GRT_DETOUR_SEGMENT_UM of path) and routes the
 # changed nets again incrementally, until no load over the limit lies on a detoured path or
-# GRT_DETOUR_ROUNDS rounds have run.
+# GRT_DETOUR_ROUNDS rounds have run; the resizer then repairs the loads left, once.
 
 source $::env(FLOW_DIR)/detour_lib.tcl
 
@@ -31,6 +31,10 @@ grt_detour_figures "before"
 for { set round 1 } { $round <= $::env(GRT_DETOUR_ROUNDS) } { incr round } {
   unset_case_analysis [get_ports scan_mode]
   global_route -start_incremental
+  # the placer's grid for insert_buffer's legalization: without a detailed placement in the session
+  # the insertion stopped on a floating-point exception in dpl::Opendp::pointOffMacro (a test on
+  # R15's global-route result); the placement is legal here, so nothing moves
+  detailed_placement
   lassign [detour_buffer detour_guide_graph $::env(REPORTS_DIR)/5_1_grt_detour_slew_$round.rpt \
     $::env(GRT_DETOUR_MIN_UM) $::env(GRT_DETOUR_RATIO) $::env(GRT_DETOUR_SEGMENT_UM) \
     $::env(GRT_DETOUR_BUFFER) grt_detour_${round}] made pins plans
@@ -44,6 +48,19 @@ for { set round 1 } { $round <= $::env(GRT_DETOUR_ROUNDS) } { incr round } {
   if { $made == 0 } {
     break
   }
+}
+# The loads left over the limit on paths that are not detoured go to the resizer once, at no
+# margin (the stage's repair ran at GRT_REPAIR_SLEW_MARGIN before the incremental routes). In a test
+# on R15's global-route result routed afresh, three rounds took 398 pins to 34, 28 of them on paths
+# that were not detoured.
+if { [grt_detour_figures "after the detour rounds"] > 0 } {
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_mode]
+  repair_design -verbose -slew_margin 0 -cap_margin 0
+  set_case_analysis 0 [get_ports scan_mode]
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  grt_detour_figures "after repair_design"
 }
 check_placement
 write_guides $::env(RESULTS_DIR)/route.guide
