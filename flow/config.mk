@@ -233,6 +233,15 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl
 # tries named in DRT-1231 unrouted.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_REROUTE = 1
+# With ECO_RR_REPAIR = 1 the rerouting round also buffers detoured nets and repairs slew, setup and
+# hold. In run R16 (R15's routed database) its route converged (12,037 markers after the first
+# pass, none after the third), but sign-off read setup -565 ps and 228 pins over the slew limit at
+# SS against R15's -2.2 ps and 516: the round's new nets, routed globally in the incremental mode,
+# went round the Gram bank pairs again (net106542, three pins about 51 um apart, 319 um of wire and
+# 0.62 ns of slew at FF), and the round had not barred DONT_USE_CELLS (twelve HB1xp67 cells, one on
+# the worst path). The round now runs with the repair off, for the V1 corner mend alone; the buffers
+# for detoured nets are placed at global route (grt_detours.tcl), before the detailed route.
+export ECO_RR_REPAIR = 0
 # Detoured nets: a load over the slew limit whose routed path is at least ECO_DETOUR_MIN_UM and
 # ECO_DETOUR_RATIO times the pins' distance takes a buffer every ECO_DETOUR_SEGMENT_UM along the
 # path. On R14's routed database 405 of the 466 pins over the limit lay on such paths.

@@ -109,21 +109,30 @@ proc eco_rr_neighbour_nets { before margin } {
 set before [eco_snapshot]
 remove_fillers
 global_route -start_incremental -allow_congestion
+# The stages of the flow bar DONT_USE_CELLS themselves (the platform's weak x1p and xp cells among
+# them); this process did not, and in run R16 the repair here put twelve HB1xp67 cells on the
+# layout, one of them driving 56 fF at 1.35 ns of slew on the worst setup path (-565 ps).
+set_dont_use $::env(DONT_USE_CELLS)
 slvt_allow
 
-# detoured nets over the slew limit: buffers along their routed paths (detour_lib.tcl)
-detour_buffer detour_wire_graph $::env(REPORTS_DIR)/6_0_eco_rr_slew.rpt [eco_env ECO_DETOUR_MIN_UM 80] \
-  [eco_env ECO_DETOUR_RATIO 1.5] [eco_env ECO_DETOUR_SEGMENT_UM 60] [eco_env ECO_DETOUR_BUFFER BUFx4f_ASAP7_75t_L] \
-  eco_detour
-unset_case_analysis [get_ports scan_mode]
-repair_design -verbose -slew_margin [eco_env ECO_SLEW_MARGIN 0] -cap_margin [eco_env ECO_SLEW_MARGIN 0]
-set_case_analysis 0 [get_ports scan_mode]
-eco_figures rr_after_slew
-repair_timing -setup -verbose -setup_margin [eco_env ECO_SETUP_MARGIN 5] \
-  -max_iterations [eco_env ECO_SIZE_ITERATIONS 100] -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -verbose -hold_margin [eco_env ECO_HOLD_MARGIN 3] \
-  -max_iterations [eco_env ECO_HOLD_ITERATIONS 300]
-eco_figures rr_after_repair
+# With ECO_RR_REPAIR = 0 the round changes no cell and only the V1 corner mend routes (eco_route.tcl).
+if { [eco_env ECO_RR_REPAIR 1] } {
+  # detoured nets over the slew limit: buffers along their routed paths (detour_lib.tcl)
+  detour_buffer detour_wire_graph $::env(REPORTS_DIR)/6_0_eco_rr_slew.rpt [eco_env ECO_DETOUR_MIN_UM 80] \
+    [eco_env ECO_DETOUR_RATIO 1.5] [eco_env ECO_DETOUR_SEGMENT_UM 60] [eco_env ECO_DETOUR_BUFFER BUFx4f_ASAP7_75t_L] \
+    eco_detour
+  unset_case_analysis [get_ports scan_mode]
+  repair_design -verbose -slew_margin [eco_env ECO_SLEW_MARGIN 0] -cap_margin [eco_env ECO_SLEW_MARGIN 0]
+  set_case_analysis 0 [get_ports scan_mode]
+  eco_figures rr_after_slew
+  repair_timing -setup -verbose -setup_margin [eco_env ECO_SETUP_MARGIN 5] \
+    -max_iterations [eco_env ECO_SIZE_ITERATIONS 100] -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+  repair_timing -hold -verbose -hold_margin [eco_env ECO_HOLD_MARGIN 3] \
+    -max_iterations [eco_env ECO_HOLD_ITERATIONS 300]
+  eco_figures rr_after_repair
+} else {
+  puts "eco: round rr without repair (ECO_RR_REPAIR = 0)"
+}
 
 # only the new and resized cells move
 lassign $before insts nets

@@ -82,12 +82,12 @@ if { $unguided > 0 } {
   error "eco: route pass $pass: $unguided nets to route have no guides"
 }
 if { $open == 0 } {
-  error "eco: route pass $pass: no net to route"
+  puts "eco: route pass $pass: no net to route"
+} else {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_rr_drc_$pass.rpt \
+    -output_maze $::env(RESULTS_DIR)/6_0_eco_rr_maze.log \
+    -droute_end_iter [eco_env ECO_ROUTE_END_ITERATION 19] -verbose 1
 }
-
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_rr_drc_$pass.rpt \
-  -output_maze $::env(RESULTS_DIR)/6_0_eco_rr_maze.log \
-  -droute_end_iter [eco_env ECO_ROUTE_END_ITERATION 19] -verbose 1
 v1_corner_unblock $obstructions
 if { ![design_is_routed] } {
   error "eco: route pass $pass left unrouted nets"
