@@ -245,3 +245,14 @@ estimates.
      - 128,776
      - 54.7% routed
      - ``r15_eco_reroute.rst``
+   * - R16
+     - R15's routed database; the ECO of ``6348226``: the Vt round, then the rerouting round with its repair, its detailed route in a process of its own per try
+     - GDS; sign-off: SIGNOFF FAIL (25 passed; failed: drc only on its pending row, no V1.S.2 marker left; open: slack, electrical)
+     - -2.2 after the Vt round; +5.2 in the resizer's reading after the round; -565.3 sign-off (201 endpoints; an HB1xp67 that the round placed drives 56 fF on the worst path)
+     - -26.7 sign-off
+     - +2.1 sign-off (FF)
+     - none after 15 rounds
+     - the round's route: 12,037 markers after the first pass, none after the 4th iteration (a retry after DRT-1231); no DRC marker beyond stock on 130 of 650 windows
+     - 128,776
+     - 54.8% routed
+     - ``r16_eco_route.rst``

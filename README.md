@@ -27,6 +27,20 @@ over 100 ps at SS) stay open, as in R14. The table gives R15's figures, from
 that run unless marked (record
 [runs/r15_eco_reroute.rst](runs/r15_eco_reroute.rst)).
 
+* Run R17: R15's placement and tree and the flow of `3cad3bb` from the
+  global route on: after the stage's repairs, buffers along the nets that
+  its incremental routes sent round a Gram bank pair, three rounds with the
+  global route's parasitics (`flow/grt_detours.tcl`: 584 pins over the slew
+  limit to none in that reading, 820 buffers, setup -74.5 to -124.2 ps
+  there); the ECO of `789fbe8` (the Vt round, then the V1 corner mend);
+  record [runs/r17_grt_detours.rst](runs/r17_grt_detours.rst).
+* Run R16: R15's routed database and the ECO of `6348226`, whose rerouting
+  round buffers detoured nets, repairs and routes again in processes of its
+  own: the route converged (none of 12,037 markers left after the 4th
+  iteration) and no V1.S.2 marker was left, but sign-off read setup
+  -565.3 ps and 228 slew pins, from the round's own new nets sent round the
+  bank pairs and twelve HB1xp67 cells that its process had not barred;
+  record [runs/r16_eco_route.rst](runs/r16_eco_route.rst).
 * Run R15: run R14's placement and the flow of `2e15345` from the tree on
   (the reset port buffers' supply pins connected), the Vt-only ECO of
   `e4eb765`. Its layout repeats R14's but for those supply connections. A
