@@ -95,7 +95,8 @@ The summary line:
       not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Hold +2.1 ps at FF, power 122.6 mW at SS (estimate: typical-only SRAM
-models), 1,407,700 um of wire.
+models), 1,407,700 um of wire. ``--record`` wrote these figures to
+``runs/signoff.csv``, which so holds R16's, the last recorded run.
 
 Own checks
 ----------

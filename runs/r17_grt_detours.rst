@@ -68,3 +68,81 @@ hook took 1,667 s, the stage 2 h 44 min (R15: 2 h 10 min). The slew misses
 of the global route's reading are gone, and setup lost 49.7 ps in that
 reading: the first round's buffers did it (-74.5 to -119.7 ps), and the
 stage repairs no setup after the hook. Which paths lost it was not read.
+
+The detailed route and the ECO
+------------------------------
+
+The detailed route (14 threads, 43 min 57 s, peak 28.7 GB): 34,945 markers
+after the first pass, 4,443 after the second, none after the 6th iteration
+(counting from 0; R15: 34,679 and none after the 7th).
+
+The ECO's Vt round, with the extraction of the routed layout:
+
+.. code-block:: text
+
+    eco: round 0 setup -171.6 ps (TNS -20163.0 ps), hold -4.3 ps, 209 slew and 0 capacitance violations
+    eco: round 1 after the setup Vt swaps setup -16.3 ps, hold -4.3 ps
+    eco: 206 pins over the slew limit, 152 drivers, 139 swapped to SLVT, 13 SLVT already
+    eco: round 1 setup -16.3 ps (TNS -73.6 ps), hold 3.1 ps, 66 slew and 0 capacitance violations
+    eco: round 1, 1227 Vt swaps written to .../6_0_eco_1_swaps.txt
+
+Against R15 in the same reading (round 0: setup -137.4 ps, 838 slew
+misses; after the round: -2.2 ps and 516): the routed layout's slew misses
+fall from 838 to 209 before the Vt round and from 516 to 66 after it,
+while setup after the round is 14.1 ps worse. The rerouting round, with
+its repair off, found three V1 corner pairs before its route
+(``u_lane_array.u_solve.g_buffer[4]``, ``[10]`` and ``[59]``'s entry clock
+gates, ICGx8DC_ASAP7_75t_SL) and routed their three clock nets again with
+the cuts' places blocked.
+
+The mend's route (14 threads) stopped on DRT-1231 at the same scan flop pin
+as in R15 and R16 (``u_lane_array.g_lane[1].u_lane.piv_q[9]$_DFF_P_/SE``),
+although only three clock nets had lost their wires and no cell had
+changed; the second try, in a new process with that pin's net unrouted too
+(4 nets), ended with 41 markers after the first pass, 1 after the second
+and none after the third (15 min 56 s, peak 27.3 GB), and then no V1 corner
+pair was left of 479,010 router cuts. The ECO stage took 41 min (20:02 to
+20:43).
+
+Partial sign-off run
+--------------------
+
+There was no time in this session for a full sign-off run of R17.
+``signoff run signoff/fillet_bcc.toml --only slack,electrical,drc -j 14``
+from ``93eab84`` into a folder of its own (the pending rows were R15's;
+18 min), build link on R17:
+
+.. code-block:: text
+
+    OPEN  electrical  fail slew/func/SS: 66 pins over; worst wire105764/A 0.1263 ns (at most 0.1), wire105370/A 0.1253 ns
+                      (TT 17, FF 7 pins; shift the same); no capacitance miss
+    OPEN  slack  fail setup/func/SS: -0.016337 ns, u_regs.rd_addr[8]$_DFFE_PP_/QN to
+                 u_lane_array.g_bank[7].u_bank.u_port_icg.u_cell/ENA; 6 of 37937 endpoints miss, by 0.07355 ns in all
+    FAIL  drc    fail pending/*: nothing fails under the pending row fillet_bcc:drc: remove the row
+
+Against R15's sign-off: 66 slew pins at SS against 516 (worst 126.3 ps
+against 415 ps), setup -16.3 ps on 6 endpoints against -2.2 ps on 3 (the
+same kind of path, from ``u_regs.rd_addr`` to a Gram bank's port clock
+gate enable), and no V1.S.2 marker on the sampled windows. Setup passes at
+TT (+68.3 ps) and FF (+91.5 ps); hold +17.1 / +11.0 / +3.1 ps at SS / TT /
+FF; shift setup +474.3 / +686.6 / +803.6 ps and hold as in func. The other
+checks (lvs, grid, ir, clocks, power, rtl and the rest) were not run on R17.
+
+Own checks
+----------
+
+``make own-checks`` on R17: ``scan_shift`` passes (8 chains, 17,807 scan
+flops), ``four_state`` passes, ``layout_checks`` fails: routed utilization
+54.83%, clock slew 73.2 ps at SS on 7 pins (first-level buffer inputs such
+as ``core_clk_tree_s4_r1011_l0/A``), core setup and hold skew 105.53 and
+117.31 ps, 703.4 um of core trunk wire off M6 and M7; SLVT share 3.28%;
+register clock latency 435.9 to 523.0 ps late at SS.
+
+Open after R17
+--------------
+
+- Setup at SS: -16.3 ps on the Gram banks' port clock gate enables. The
+  detour buffers cost 49.7 ps at global route (-74.5 to -124.2 ps in that
+  reading); which paths lost it was not read.
+- 66 pins over the slew limit at SS, worst 126.3 ps.
+- A full sign-off run.

@@ -10,7 +10,7 @@ block, `fillet_bcc`, on ASAP7 at 900 MHz with 13 SRAM macros, built to a
 long-life grade (7% aging derate on top of OCV, 100 ps data and 60 ps clock
 transitions, SLVT capped at 25%).
 
-![Routed layout of run R15 (make picture, from the final report's image): supply straps olive over the signal routing of the core](doc/images/routed.png)
+![Routed layout of run R17 (make picture, from the final report's image): supply straps olive over the signal routing of the core](doc/images/routed.png)
 
 **State: not signed off.** The RTL is complete at full size and passes its
 bench, coverage and mutant bars. It was frozen at commit `59f54f2`, and the
@@ -23,9 +23,25 @@ pending rows, which no longer had a failure under them (the reset port
 buffers' supply pins are connected now); a `signoff run --only grid,ir` with
 those rows out of `signoff/pending` passed both (IR drop 1.80%). `drc` stays
 open on the two V1.S.2 markers of R14. Setup (-2.2 ps at SS on 3 endpoints) and data slew (516 pins
-over 100 ps at SS) stay open, as in R14. The table gives R15's figures, from
-that run unless marked (record
-[runs/r15_eco_reroute.rst](runs/r15_eco_reroute.rst)).
+over 100 ps at SS) stay open, as in R14 (record
+[runs/r15_eco_reroute.rst](runs/r15_eco_reroute.rst)). The table gives
+R17's figures (its partial sign-off run and own checks) beside R15's (its
+sign-off run), each from that run unless marked.
+
+Runs R16 and R17 followed R15. R16 ran the rerouting ECO round with its
+repair on R15's routed database: its detailed route now converges (each try
+in a process of its own) and it left no V1.S.2 marker, but the repair put
+new detoured nets and twelve weak cells that its process had not barred on
+the layout, and sign-off read setup -565.3 ps and 228 slew pins, so the
+round now runs as the V1 corner mend alone. R17 places the buffers for the
+detoured nets at global route instead: after its ECO's Vt round the flow
+reads 66 pins over the slew limit at SS (R15 in the same reading: 516) and
+setup -16.3 ps (R15: -2.2 ps). R17 has had no full sign-off run yet: a
+`signoff run --only slack,electrical,drc` (from `93eab84`) read the same
+figures (66 / 17 / 7 slew pins at SS / TT / FF, worst 126.3 ps; setup
+-16.3 ps on 6 endpoints, hold met) and no V1.S.2 marker left, so R17 is the
+best routed layout so far and R15 stays the run of record for every figure
+that only a full sign-off run gives.
 
 * Run R17: R15's placement and tree and the flow of `3cad3bb` from the
   global route on: after the stage's repairs, buffers along the nets that
@@ -65,39 +81,39 @@ that run unless marked (record
 
 The run table is [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | R15 (`2e15345` from the tree on R14's placement, Vt ECO of `e4eb765`), sign-off unless marked | R14 (`5971759` from the tree on R13's placement), sign-off unless marked | Where |
+| Target | Specification | R17 (`3cad3bb` from the global route on R15's placement and tree, ECO of `789fbe8`), partial sign-off run (slack, electrical, drc) and own checks unless marked | R15 (`2e15345` from the tree on R14's placement, Vt ECO of `e4eb765`), sign-off unless marked | Where |
 |---|---|---|---|---|
-| Beam cycles, four lanes | at most 536 | 536 | 536 | sign-off bench |
-| Solve cycles, four lanes | under 28,000 | 27,571 | 27,571 | sign-off bench |
-| Diagonal read to first scaled element | at most 20 cycles | 19 (`124184d`, RTL unchanged since) | 19 (`124184d`, RTL unchanged since) | `scripts/rsqrt_latency.py` |
-| Bench items | all pass | 14 of 14 | 14 of 14 | sign-off bench |
-| Coverage, lines / branches | 90% / 90% | 98.6% / 97.3% | 98.6% / 97.3% | sign-off coverage |
-| Mutants, all / control | 85% / 70% | 93.3% / 95% | 93.3% / 95% | sign-off mutants |
-| Cells after synthesis, macros included | planned size as measured | 128,763 | 128,763 | sign-off size |
-| Mean core clock latency at SS | at most 400 ps (tree acceptance) | 432.4 ps sign-off (the tree stage's figure was not read in R15) | 454.6 ps at the tree stage (placement parasitics); 432.4 ps sign-off | tree stage / sign-off clocks |
-| Core register latency at SS, own reading |  | 436.0 to 525.6 ps late (own, routed) | 436.0 to 525.6 ps late (own, routed) | `layout_checks` |
-| Clock pin slew | 60 ps at every pin of both trees, every corner | 53.9 ps sign-off (register clock pins); 73.8 ps at SS on 6 first-level buffer inputs (own) | 53.9 ps sign-off (register clock pins); 73.8 ps at SS on 6 first-level buffer inputs (own) | sign-off clocks / `layout_checks` |
-| Port register skew | within the command's bound | 30.5 ps | 30.5 ps | sign-off clocks |
-| Core skew at SS with derates, setup / hold | 80 ps | 107.6 / 119.5 ps (own); 81.3 ps sign-off figure | 107.6 / 119.5 ps (own); 81.3 ps sign-off figure | `layout_checks` / sign-off clocks |
-| Core reset pin bound, func SS | 0 | met (sign-off slack passes; the figure was not read in R15) | +27.7 ps through the port buffer (sample reset pin +20.4 ps) | sign-off slack |
-| Setup, func SS / TT / FF | 0 | -2.2 ps (3 endpoints, TNS -3.0 ps) / +67.5 / +90.6 ps (estimate: typical-only SRAM views) | -2.2 ps (3 endpoints, TNS -3.0 ps) / +67.5 / +90.6 ps (estimate: typical-only SRAM views) | sign-off slack |
-| Hold, func SS / TT / FF | 0 | +17.7 / +11.6 / +2.4 ps | +17.7 / +11.6 / +2.4 ps | sign-off slack |
-| Setup / hold, shift, worst corner | 0 | setup +475.5 / +687.6 / +804.2, hold +17.7 / +11.6 / +2.4 ps (SS / TT / FF) | setup +475.5 / +687.6 / +804.2, hold +17.7 / +11.6 / +2.4 ps (SS / TT / FF) | sign-off slack |
-| Data slew at SS / TT / FF | 100 ps | 516 / 362 / 313 pins over, worst 415 ps; every port buffered | 516 / 362 / 313 pins over, worst 415 ps; every port buffered | sign-off electrical |
-| Static IR drop at SS (estimate: typical-only SRAM models) | 2% | 1.80% (VSS 1.59%), from `signoff run --only grid,ir` with the supply rows out of `signoff/pending` | not measured: the analysis stopped on the two port buffers' unsupplied pins | sign-off ir |
-| Supply connections | every cell's supply pins on their nets | pass (the reset port buffers on VDD and VSS), from `signoff run --only grid,ir` with the supply rows out of `signoff/pending` | 4 pins on no net (the reset port buffers) | sign-off grid |
-| Power at SS (estimate: typical-only SRAM models) |  | 122.5 mW | 122.5 mW | sign-off power |
-| Global routing overflow | none | none | none | flow log |
-| Router markers | none | 0 after the 7th iteration (34,679 after the first pass) | 0 after the 7th iteration (34,679 after the first pass) | router log / sign-off routing |
-| DRC beyond a stock block | none | 2 markers (V1.S.2) on 130 of 650 windows, as in R14: router V1 cuts beside leaf clock gates' own cuts | 2 markers (V1.S.2) on 130 of 650 windows | sign-off drc |
-| LVS | clean | pass | pass | sign-off lvs |
+| Beam cycles, four lanes | at most 536 | as R15 (the same RTL; not run for R17) | 536 | sign-off bench |
+| Solve cycles, four lanes | under 28,000 | as R15 (the same RTL; not run for R17) | 27,571 | sign-off bench |
+| Diagonal read to first scaled element | at most 20 cycles | as R15 (the same RTL; not run for R17) | 19 (`124184d`, RTL unchanged since) | `scripts/rsqrt_latency.py` |
+| Bench items | all pass | as R15 (the same RTL; not run for R17) | 14 of 14 | sign-off bench |
+| Coverage, lines / branches | 90% / 90% | as R15 (the same RTL; not run for R17) | 98.6% / 97.3% | sign-off coverage |
+| Mutants, all / control | 85% / 70% | as R15 (the same RTL; not run for R17) | 93.3% / 95% | sign-off mutants |
+| Cells after synthesis, macros included | planned size as measured | as R15 (the same RTL; not run for R17) | 128,763 | sign-off size |
+| Mean core clock latency at SS | at most 400 ps (tree acceptance) | not read for R17 (no full sign-off run); the tree is R15's | 432.4 ps sign-off (the tree stage's figure was not read in R15) | tree stage / sign-off clocks |
+| Core register latency at SS, own reading |  | 435.9 to 523.0 ps late (own, routed) | 436.0 to 525.6 ps late (own, routed) | `layout_checks` |
+| Clock pin slew | 60 ps at every pin of both trees, every corner | 73.2 ps at SS on 7 first-level buffer inputs (own); the sign-off figure not read | 53.9 ps sign-off (register clock pins); 73.8 ps at SS on 6 first-level buffer inputs (own) | sign-off clocks / `layout_checks` |
+| Port register skew | within the command's bound | not read for R17 (no full sign-off run) | 30.5 ps | sign-off clocks |
+| Core skew at SS with derates, setup / hold | 80 ps | 105.5 / 117.3 ps (own) | 107.6 / 119.5 ps (own); 81.3 ps sign-off figure | `layout_checks` / sign-off clocks |
+| Core reset pin bound, func SS | 0 | not read for R17 (setup passes at TT and FF; at SS the worst path is another) | met (sign-off slack passes; the figure was not read in R15) | sign-off slack |
+| Setup, func SS / TT / FF | 0 | -16.3 ps (6 endpoints, TNS -73.6 ps) / +68.3 / +91.5 ps, partial sign-off run (estimate: typical-only SRAM views) | -2.2 ps (3 endpoints, TNS -3.0 ps) / +67.5 / +90.6 ps (estimate: typical-only SRAM views) | sign-off slack |
+| Hold, func SS / TT / FF | 0 | +17.1 / +11.0 / +3.1 ps, partial sign-off run | +17.7 / +11.6 / +2.4 ps | sign-off slack |
+| Setup / hold, shift, worst corner | 0 | setup +474.3 / +686.6 / +803.6, hold +17.1 / +11.0 / +3.1 ps (SS / TT / FF), partial sign-off run | setup +475.5 / +687.6 / +804.2, hold +17.7 / +11.6 / +2.4 ps (SS / TT / FF) | sign-off slack |
+| Data slew at SS / TT / FF | 100 ps | 66 / 17 / 7 pins over, worst 126.3 ps, partial sign-off run | 516 / 362 / 313 pins over, worst 415 ps; every port buffered | sign-off electrical |
+| Static IR drop at SS (estimate: typical-only SRAM models) | 2% | not read for R17 (no full sign-off run) | 1.80% (VSS 1.59%), from `signoff run --only grid,ir` with the supply rows out of `signoff/pending` | sign-off ir |
+| Supply connections | every cell's supply pins on their nets | not read for R17 (no full sign-off run) | pass (the reset port buffers on VDD and VSS), from `signoff run --only grid,ir` with the supply rows out of `signoff/pending` | sign-off grid |
+| Power at SS (estimate: typical-only SRAM models) |  | not read for R17 (no full sign-off run) | 122.5 mW | sign-off power |
+| Global routing overflow | none | none (flow log) | none | flow log |
+| Router markers | none | 0 after the 6th iteration (34,945 after the first pass); the ECO's route: 0 after the 2nd (flow log) | 0 after the 7th iteration (34,679 after the first pass) | router log / sign-off routing |
+| DRC beyond a stock block | none | none on 130 of 650 windows (the V1 corner mend), partial sign-off run | 2 markers (V1.S.2) on 130 of 650 windows, as in R14: router V1 cuts beside leaf clock gates' own cuts | sign-off drc |
+| LVS | clean | not read for R17 (no full sign-off run) | pass | sign-off lvs |
 | Antennas | none | N/A: no antenna rules for this kit | N/A: no antenna rules for this kit | sign-off antenna |
-| RTL against the layout | pass | pass (7 of 7; 525 of 55,280 compare points rest on random cycles) | pass (7 of 7; 525 of 55,280 compare points rest on random cycles) | sign-off rtl |
-| Equivalence, gate simulation, crossings, structure | pass | pass | pass | sign-off |
+| RTL against the layout | pass | not read for R17 (no full sign-off run) | pass (7 of 7; 525 of 55,280 compare points rest on random cycles) | sign-off rtl |
+| Equivalence, gate simulation, crossings, structure | pass | not read for R17 (no full sign-off run) | pass | sign-off |
 | Scan shift, four-state | pass | pass (8 chains, 17,807 flops) / pass, on the final netlist | pass (8 chains, 17,807 flops) / pass, on the final netlist | own checks |
-| SLVT share | at most 25% | 3.37% (own) | 3.37% (own) | `layout_checks` |
-| Utilization, routed | at most 53% | 54.68% (own; 54.68% sign-off) | 54.68% (own; 54.68% sign-off) | `layout_checks` |
-| Clock trunk layers | M6 and M7 only | 693 um of core trunk wire off M6 and M7 beside vias (own) | 693 um of core trunk wire off M6 and M7 beside vias (own) | `layout_checks` |
+| SLVT share | at most 25% | 3.28% (own) | 3.37% (own) | `layout_checks` |
+| Utilization, routed | at most 53% | 54.83% (own) | 54.68% (own; 54.68% sign-off) | `layout_checks` |
+| Clock trunk layers | M6 and M7 only | 703 um of core trunk wire off M6 and M7 beside vias (own) | 693 um of core trunk wire off M6 and M7 beside vias (own) | `layout_checks` |
 | Hand-off views | from a signed-off layout | not made (no signed-off layout) | not made (no signed-off layout) | `make views` |
 
 Closed: the specification and reference model, the schedule proofs, the
@@ -111,7 +127,9 @@ modes at every corner, a buffer at every port, every cell's supply pins on
 their nets (run R15), the hand-off view scripts with their read-back, and
 the integration notes.
 
-Open, each in `signoff/pending` with its figure (run R15 unless named):
+Open, each in `signoff/pending` with its figure (run R15 unless named; run
+R17's partial sign-off run read setup -16.3 ps, 66 slew pins and no V1.S.2
+marker):
 setup at SS (-2.2 ps on 3 endpoints from `u_regs.rd_addr` to the Gram banks'
 port clock gates, every cell SLVT, against about 105 ps of clock spread
 between the spine's east and west halves), data slew (516 pins over 100 ps
@@ -122,18 +140,24 @@ pins' distance), two V1.S.2 DRC markers (router V1 cuts 18.4 and 20.6 nm, corner
 router pieces off M6 and M7), routed utilization (54.68% against 53%), the
 mean core latency against the tree's acceptance figure of 400 ps (432.4 ps
 at SS in sign-off), views of a passing layout, and three surviving mutants.
-The ECO's rerouting round, which would buffer the detoured nets, resize on
-the setup path and keep the router's V1 cuts off the cells' own, is written
-(`flow/eco_reroute.tcl`, `flow/v1_corner.tcl`) and off: in R15 its detailed
-route stopped on DRT-1231 (a pin without an access point on a net that it
-had not changed), and its retry in the same session ended with 6,490
-markers; a retry in a fresh process is the next step.
+The ECO's rerouting round (`flow/eco_reroute.tcl`, `flow/eco_route.tcl`)
+now routes in a process of its own per try, which got past DRT-1231 in
+runs R16 and R17, and runs with its repair off (`ECO_RR_REPAIR = 0`, from
+run R16), as the V1 corner mend (`flow/v1_corner.tcl`) alone; the buffers
+for the detoured nets are placed at global route (`flow/grt_detours.tcl`,
+run R17), which in R17's global route cost 49.7 ps of setup in that
+reading, not yet read path by path.
 Found and not explained: with the SLVT LEF in the database through
 placement, two scan inputs (`u_regs.cfg_noise_floor[11]`,
 `u_regs.cfg_pivot_floor[25]`) come out unconstrained, so the flow adds SLVT
 only at the tree stage; an extraction (`extract_parasitics`) in the session
 that then routes in detail made that route see millions of markers (runs R13
-and R15), so the rerouting round reads its extraction from a file.
+and R15), so the rerouting round reads its extraction from a file; and
+every detailed route of the ECO on this placement stopped with DRT-1231 on
+the same scan flop pin (`u_lane_array.g_lane[1].u_lane.piv_q[9]$_DFF_P_/SE`,
+a net that the round had not changed), even in R17's, which routed only
+three clock nets again; a new process with that net's wires dropped routes
+it.
 
 ## Tools
 
