@@ -107,7 +107,7 @@ pair was left of 479,010 router cuts. The ECO stage took 41 min (20:02 to
 Partial sign-off run
 --------------------
 
-There was no time in this session for a full sign-off run of R17.
+R17 has no full sign-off run yet.
 ``signoff run signoff/fillet_bcc.toml --only slack,electrical,drc -j 14``
 from ``93eab84`` into a folder of its own (the pending rows were R15's;
 18 min), build link on R17:
