@@ -242,6 +242,25 @@ export ECO_REROUTE = 1
 # the worst path). The round now runs with the repair off, for the V1 corner mend alone; the buffers
 # for detoured nets are placed at global route (grt_detours.tcl), before the detailed route.
 export ECO_RR_REPAIR = 0
+# Re-driving (eco_redrive.tcl): each load of a setup endpoint short of ECO_SETUP_MARGIN, and with
+# ECO_REDRIVE_SLEW = 1 each load over the slew limit, takes its signal from the point of its own
+# repeater tree (same polarity, outside its own fan-out) that gives the earliest estimated arrival
+# (setup: the point's arrival and ECO_REDRIVE_PS_PER_UM for each um, a gain of at least
+# ECO_REDRIVE_GAIN_PS) or the nearest point (slew, at most half the driver's distance), at most
+# ECO_REDRIVE_MAX_UM away by a path that crosses no macro, keeping ECO_HOLD_MARGIN at the load. A
+# setup load with no such point may take one of the other polarity through a new
+# ECO_REDRIVE_INVERTER beside it (ECO_REDRIVE_INVERTER_PS in the estimate). In run R17 the worst
+# setup paths (-16.3 ps at SS) reached the Gram bank port clock gates through 12 buffers that ran
+# east and back, while points of the same tree stood 10 to 60 um from the gates, about 200 to 290 ps
+# earlier; a trial on R17's database with sign-off's SS extraction moved 20 loads and removed 18
+# repeaters left without loads.
+export ECO_REDRIVE = 1
+export ECO_REDRIVE_SLEW = 1
+export ECO_REDRIVE_MAX_UM = 60
+export ECO_REDRIVE_PS_PER_UM = 0.5
+export ECO_REDRIVE_GAIN_PS = 20
+export ECO_REDRIVE_INVERTER = INVx3_ASAP7_75t_SL
+export ECO_REDRIVE_INVERTER_PS = 15
 # Detoured nets: a load over the slew limit whose routed path is at least ECO_DETOUR_MIN_UM and
 # ECO_DETOUR_RATIO times the pins' distance takes a buffer every ECO_DETOUR_SEGMENT_UM along the
 # path. On R14's routed database 405 of the 466 pins over the limit lay on such paths.

@@ -3,8 +3,10 @@
 #  1. load ECO_RR_IN (the routed database with the Vt swaps) and read ECO_RR_SPEF, the extraction
 #     that the Vt round made of the same wires, for each corner
 #  2. take the fillers out and start the global router's incremental mode
-#  3. buffer the detoured nets whose pins miss the slew limit (detour_lib.tcl), then repair slew
-#     and capacitance, setup (sizing and buffers) and hold with the extracted parasitics
+#  3. with ECO_REDRIVE = 1, re-drive the loads of short setup endpoints and of slew misses from a
+#     nearer point of their own repeater tree (eco_redrive.tcl); with ECO_RR_REPAIR = 1, buffer the
+#     detoured nets whose pins miss the slew limit (detour_lib.tcl), then repair slew and
+#     capacitance, setup (sizing and buffers) and hold with the extracted parasitics
 #  4. legalize only the new and resized cells (the rest LOCKED), drop the wires of every net whose
 #     pins changed or whose cells were added, resized or moved, and end the incremental mode, which
 #     routes those nets globally and gives them guides (the round of run R13, which copied the split
@@ -19,6 +21,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco_lib.tcl
 source $::env(FLOW_DIR)/slvt.tcl
 source $::env(FLOW_DIR)/detour_lib.tcl
+source $::env(FLOW_DIR)/eco_redrive.tcl
 
 load_design [eco_env ECO_RR_IN 6_1_fill.odb] 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -115,7 +118,18 @@ global_route -start_incremental -allow_congestion
 set_dont_use $::env(DONT_USE_CELLS)
 slvt_allow
 
-# With ECO_RR_REPAIR = 0 the round changes no cell and only the V1 corner mend routes (eco_route.tcl).
+# Loads re-driven from a nearer point of their own repeater tree (eco_redrive.tcl): the setup
+# endpoints short of ECO_SETUP_MARGIN and, with ECO_REDRIVE_SLEW = 1, the loads over the slew limit.
+if { [eco_env ECO_REDRIVE 0] } {
+  eco_redrive [eco_env ECO_SETUP_MARGIN 5] [eco_env ECO_HOLD_MARGIN 3] [eco_env ECO_REDRIVE_SLEW 1] \
+    [eco_env ECO_REDRIVE_MAX_UM 60] [eco_env ECO_REDRIVE_PS_PER_UM 0.5] [eco_env ECO_REDRIVE_GAIN_PS 20] \
+    [eco_env ECO_REDRIVE_INVERTER INVx3_ASAP7_75t_SL] [eco_env ECO_REDRIVE_INVERTER_PS 15] \
+    $::env(REPORTS_DIR)/6_0_eco_rr_redrive.rpt
+  eco_figures rr_after_redrive
+}
+
+# With ECO_RR_REPAIR = 0 and ECO_REDRIVE = 0 the round changes no cell and only the V1 corner mend
+# routes (eco_route.tcl).
 if { [eco_env ECO_RR_REPAIR 1] } {
   # detoured nets over the slew limit: buffers along their routed paths (detour_lib.tcl)
   detour_buffer detour_wire_graph $::env(REPORTS_DIR)/6_0_eco_rr_slew.rpt [eco_env ECO_DETOUR_MIN_UM 80] \
