@@ -138,11 +138,53 @@ as ``core_clk_tree_s4_r1011_l0/A``), core setup and hold skew 105.53 and
 117.31 ps, 703.4 um of core trunk wire off M6 and M7; SLVT share 3.28%;
 register clock latency 435.9 to 523.0 ps late at SS.
 
+Full sign-off run
+-----------------
+
+``signoff run signoff/fillet_bcc.toml -j 12 --record`` from ``80c8435``
+(22:04 to 23:02, 57 min), build link on R17:
+
+.. code-block:: text
+
+    SIGNOFF FAIL fillet_bcc (not signed off): 25 passed; failed: drc; open: slack, electrical;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+    FAIL  drc         3 of 4 items passed: pending/*: nothing fails under the pending row fillet_bcc:drc: remove the row
+    OPEN  electrical  7 of 13 items passed: slew/func/SS 66 pins over, worst wire105764/A 0.1263 ns;
+                      TT 17 pins, worst place67452/A 0.1174 ns; FF 7 pins, worst place67452/A 0.1142 ns
+    OPEN  slack       35 of 36 items passed: setup/func/SS -0.016337 ns, u_regs.rd_addr[8]$_DFFE_PP_/QN to
+                      u_lane_array.g_bank[7].u_bank.u_port_icg.u_cell/ENA; 6 of 37937 endpoints miss, by 0.07355 ns in all
+    PASS  ir          VDD 1.7998 % at u_lane_array.u_rf.u_macro, VSS 1.5919 % (at most 2)
+    figures: clock_latency_ns 0.432, clock_skew_ns 0.079, clock_slew_ps 53.4, hold_slack_ns 0.003078,
+             power_mw 122.64, cell_area_um2 22244, wire_length_um 1.3996e+06
+
+Every check that the partial run left out passed (lvs, grid, ir, clocks,
+routing, rtl, gatesim, power, macros and the rest), and ``drc`` failed only
+on its pending row, with no marker left under it on the 130 windows that the
+run drew, so that row goes. Setup and slew read as in the partial run;
+hold is met at every corner in both modes (worst +3.1 ps at FF, a Gram bank
+4 address register to its macro's ``addr_in[6]``). R17 is the run of record
+from here, in place of R15 (whose sign-off run failed ``drc`` on two V1.S.2
+markers and read 516 slew pins).
+
+The worst setup path, read in the sign-off report with the cells'
+places from the routed database: ``u_regs.rd_addr[8]`` stands at
+(477.6, 73.4) um; twelve buffers take the bit west to the address decode at
+x = 236 um, and the decode's output reaches bank 7's port clock gates at
+(289, 121) um through twelve more that run east to x = 376 um and back
+(two of them detour buffers at y = 41 to 61 um), 342 ps from the decode's
+last gate to the enable. The gates sit beside bank 3's macro, not bank 7's
+(x = 396 um), as do bank 7's address registers, which the placer drew
+toward the shared address multiplexer at x = 240 um. Points of the same
+buffer tree stood 10 to 60 um from each short gate, 200 to 290 ps earlier;
+bank 3's gates (-9.5 ps, from ``u_regs.rd_rf``) have only points of the
+other polarity near them. The ECO's re-driving (``1da49df``) takes these
+loads to those points.
+
 Open after R17
 --------------
 
-- Setup at SS: -16.3 ps on the Gram banks' port clock gate enables. The
-  detour buffers cost 49.7 ps at global route (-74.5 to -124.2 ps in that
-  reading); which paths lost it was not read.
+- Setup at SS: -16.3 ps on the Gram banks' port clock gate enables (6
+  endpoints). The detour buffers cost 49.7 ps at global route (-74.5 to
+  -124.2 ps in that reading); on the worst path two of them stand among
+  24 buffers.
 - 66 pins over the slew limit at SS, worst 126.3 ps.
-- A full sign-off run.

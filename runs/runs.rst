@@ -258,10 +258,10 @@ estimates.
      - ``r16_eco_route.rst``
    * - R17
      - R15's placement and tree; ``3cad3bb`` from the global route on (buffers along detoured nets after the stage's repairs, ``flow/grt_detours.tcl``); the ECO of ``789fbe8`` (Vt round, then the V1 corner mend)
-     - GDS; no full sign-off run: ``--only slack,electrical,drc`` read slack and electrical open (setup -16.3 ps on 6 endpoints, 66 slew pins at SS) and drc failing only on its pending row (no V1.S.2 marker)
-     - -74.5 at global route before the detour buffers, -124.2 after them; -171.6 routed before the ECO; -16.3 after the Vt round (flow's reading with the extraction); -16.3 in the partial sign-off run
-     - -20.2 routed before the ECO; -0.074 after the Vt round (flow's reading); -0.074 in the partial sign-off run
-     - +8.2 at global route; -4.3 routed before the ECO; +3.1 after the Vt round (flow's reading); +3.1 in the partial sign-off run (FF)
+     - GDS; sign-off (``--record`` from ``80c8435``): SIGNOFF FAIL (25 passed; failed: drc only on its pending row, no V1.S.2 marker; open: slack with setup -16.3 ps on 6 endpoints, electrical with 66 / 17 / 7 slew pins at SS / TT / FF); run of record from here
+     - -74.5 at global route before the detour buffers, -124.2 after them; -171.6 routed before the ECO; -16.3 after the Vt round (flow's reading with the extraction); -16.3 sign-off
+     - -20.2 routed before the ECO; -0.074 after the Vt round (flow's reading); -0.074 sign-off
+     - +8.2 at global route; -4.3 routed before the ECO; +3.1 after the Vt round (flow's reading); +3.1 sign-off (FF)
      - none after 15 rounds
      - 0 router markers after the 6th iteration (34,945 after the first pass); no DRC marker beyond stock on 130 of 650 windows
      - 128,776

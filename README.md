@@ -15,33 +15,28 @@ transitions, SLVT capped at 25%).
 **State: not signed off.** The RTL is complete at full size and passes its
 bench, coverage and mutant bars. It was frozen at commit `59f54f2`, and the
 one change since (`30334a9`, the solve unit's final value registered) quotes
-a failing path. Run R15 is the run of record: its sign-off run (`signoff
-run --record` from `e4eb765`, the commit that made its ECO) read SIGNOFF FAIL
-with 23 checks passed, among them LVS, the clocks, routing, `rtl`, power and
-hold in both modes at every corner. It failed `grid` and `ir` only on their
-pending rows, which no longer had a failure under them (the reset port
-buffers' supply pins are connected now); a `signoff run --only grid,ir` with
-those rows out of `signoff/pending` passed both (IR drop 1.80%). `drc` stays
-open on the two V1.S.2 markers of R14. Setup (-2.2 ps at SS on 3 endpoints) and data slew (516 pins
-over 100 ps at SS) stay open, as in R14 (record
-[runs/r15_eco_reroute.rst](runs/r15_eco_reroute.rst)). The table gives
-R17's figures (its partial sign-off run and own checks) beside R15's (its
-sign-off run), each from that run unless marked.
+a failing path. Run R17 is the run of record: its sign-off run (`signoff
+run --record` from `80c8435`) read SIGNOFF FAIL with 25 checks passed, among
+them LVS, DRC beyond a stock block (no V1.S.2 marker left by the ECO's V1
+corner mend), routing, the clocks, `rtl`, power, IR drop (1.80%) and hold in
+both modes at every corner. `drc` failed only on its pending row, which had
+no failure under it and is gone now. Setup (-16.3 ps at SS on 6 endpoints,
+the enables of the Gram banks' port clock gates) and data slew (66 pins over
+100 ps at SS, worst 126.3 ps) stay open (record
+[runs/r17_grt_detours.rst](runs/r17_grt_detours.rst)). The table gives
+R17's figures beside R15's, each from that run's sign-off unless marked.
 
 Runs R16 and R17 followed R15. R16 ran the rerouting ECO round with its
 repair on R15's routed database: its detailed route now converges (each try
 in a process of its own) and it left no V1.S.2 marker, but the repair put
 new detoured nets and twelve weak cells that its process had not barred on
 the layout, and sign-off read setup -565.3 ps and 228 slew pins, so the
-round now runs as the V1 corner mend alone. R17 places the buffers for the
-detoured nets at global route instead: after its ECO's Vt round the flow
-reads 66 pins over the slew limit at SS (R15 in the same reading: 516) and
-setup -16.3 ps (R15: -2.2 ps). R17 has had no full sign-off run yet: a
-`signoff run --only slack,electrical,drc` (from `93eab84`) read the same
-figures (66 / 17 / 7 slew pins at SS / TT / FF, worst 126.3 ps; setup
--16.3 ps on 6 endpoints, hold met) and no V1.S.2 marker left, so R17 is the
-best routed layout so far and R15 stays the run of record for every figure
-that only a full sign-off run gives.
+round ran as the V1 corner mend alone. R17 places the buffers for the
+detoured nets at global route instead: sign-off read 66 pins over the slew
+limit at SS (R15: 516) and setup -16.3 ps (R15: -2.2 ps). The ECO's
+rerouting round now also re-drives the loads of short setup endpoints and
+of slew misses from nearer points of their own buffer trees
+(`flow/eco_redrive.tcl`, `1da49df`), not yet run to sign-off.
 
 * Run R17: R15's placement and tree and the flow of `3cad3bb` from the
   global route on: after the stage's repairs, buffers along the nets that
@@ -81,35 +76,35 @@ that only a full sign-off run gives.
 
 The run table is [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | R17 (`3cad3bb` from the global route on R15's placement and tree, ECO of `789fbe8`), partial sign-off run (slack, electrical, drc) and own checks unless marked | R15 (`2e15345` from the tree on R14's placement, Vt ECO of `e4eb765`), sign-off unless marked | Where |
+| Target | Specification | R17 (`3cad3bb` from the global route on R15's placement and tree, ECO of `789fbe8`), sign-off (`--record` from `80c8435`) unless marked | R15 (`2e15345` from the tree on R14's placement, Vt ECO of `e4eb765`), sign-off unless marked | Where |
 |---|---|---|---|---|
-| Beam cycles, four lanes | at most 536 | as R15 (the same RTL; not run for R17) | 536 | sign-off bench |
-| Solve cycles, four lanes | under 28,000 | as R15 (the same RTL; not run for R17) | 27,571 | sign-off bench |
+| Beam cycles, four lanes | at most 536 | 536 | 536 | sign-off bench |
+| Solve cycles, four lanes | under 28,000 | 27,571 | 27,571 | sign-off bench |
 | Diagonal read to first scaled element | at most 20 cycles | as R15 (the same RTL; not run for R17) | 19 (`124184d`, RTL unchanged since) | `scripts/rsqrt_latency.py` |
-| Bench items | all pass | as R15 (the same RTL; not run for R17) | 14 of 14 | sign-off bench |
-| Coverage, lines / branches | 90% / 90% | as R15 (the same RTL; not run for R17) | 98.6% / 97.3% | sign-off coverage |
-| Mutants, all / control | 85% / 70% | as R15 (the same RTL; not run for R17) | 93.3% / 95% | sign-off mutants |
-| Cells after synthesis, macros included | planned size as measured | as R15 (the same RTL; not run for R17) | 128,763 | sign-off size |
-| Mean core clock latency at SS | at most 400 ps (tree acceptance) | not read for R17 (no full sign-off run); the tree is R15's | 432.4 ps sign-off (the tree stage's figure was not read in R15) | tree stage / sign-off clocks |
+| Bench items | all pass | 14 of 14 | 14 of 14 | sign-off bench |
+| Coverage, lines / branches | 90% / 90% | 98.6% / 97.3% | 98.6% / 97.3% | sign-off coverage |
+| Mutants, all / control | 85% / 70% | 93.3% / 95% | 93.3% / 95% | sign-off mutants |
+| Cells after synthesis, macros included | planned size as measured | 128,763 | 128,763 | sign-off size |
+| Mean core clock latency at SS | at most 400 ps (tree acceptance) | 432.2 ps sign-off (the tree is R15's) | 432.4 ps sign-off (the tree stage's figure was not read in R15) | tree stage / sign-off clocks |
 | Core register latency at SS, own reading |  | 435.9 to 523.0 ps late (own, routed) | 436.0 to 525.6 ps late (own, routed) | `layout_checks` |
-| Clock pin slew | 60 ps at every pin of both trees, every corner | 73.2 ps at SS on 7 first-level buffer inputs (own); the sign-off figure not read | 53.9 ps sign-off (register clock pins); 73.8 ps at SS on 6 first-level buffer inputs (own) | sign-off clocks / `layout_checks` |
-| Port register skew | within the command's bound | not read for R17 (no full sign-off run) | 30.5 ps | sign-off clocks |
-| Core skew at SS with derates, setup / hold | 80 ps | 105.5 / 117.3 ps (own) | 107.6 / 119.5 ps (own); 81.3 ps sign-off figure | `layout_checks` / sign-off clocks |
-| Core reset pin bound, func SS | 0 | not read for R17 (setup passes at TT and FF; at SS the worst path is another) | met (sign-off slack passes; the figure was not read in R15) | sign-off slack |
-| Setup, func SS / TT / FF | 0 | -16.3 ps (6 endpoints, TNS -73.6 ps) / +68.3 / +91.5 ps, partial sign-off run (estimate: typical-only SRAM views) | -2.2 ps (3 endpoints, TNS -3.0 ps) / +67.5 / +90.6 ps (estimate: typical-only SRAM views) | sign-off slack |
-| Hold, func SS / TT / FF | 0 | +17.1 / +11.0 / +3.1 ps, partial sign-off run | +17.7 / +11.6 / +2.4 ps | sign-off slack |
-| Setup / hold, shift, worst corner | 0 | setup +474.3 / +686.6 / +803.6, hold +17.1 / +11.0 / +3.1 ps (SS / TT / FF), partial sign-off run | setup +475.5 / +687.6 / +804.2, hold +17.7 / +11.6 / +2.4 ps (SS / TT / FF) | sign-off slack |
-| Data slew at SS / TT / FF | 100 ps | 66 / 17 / 7 pins over, worst 126.3 ps, partial sign-off run | 516 / 362 / 313 pins over, worst 415 ps; every port buffered | sign-off electrical |
-| Static IR drop at SS (estimate: typical-only SRAM models) | 2% | not read for R17 (no full sign-off run) | 1.80% (VSS 1.59%), from `signoff run --only grid,ir` with the supply rows out of `signoff/pending` | sign-off ir |
-| Supply connections | every cell's supply pins on their nets | not read for R17 (no full sign-off run) | pass (the reset port buffers on VDD and VSS), from `signoff run --only grid,ir` with the supply rows out of `signoff/pending` | sign-off grid |
-| Power at SS (estimate: typical-only SRAM models) |  | not read for R17 (no full sign-off run) | 122.5 mW | sign-off power |
+| Clock pin slew | 60 ps at every pin of both trees, every corner | 53.4 ps sign-off (register clock pins); 73.2 ps at SS on 7 first-level buffer inputs (own) | 53.9 ps sign-off (register clock pins); 73.8 ps at SS on 6 first-level buffer inputs (own) | sign-off clocks / `layout_checks` |
+| Port register skew | within the command's bound | 11.3 ps (core func), 30.6 ps (core shift) | 30.5 ps | sign-off clocks |
+| Core skew at SS with derates, setup / hold | 80 ps | 105.5 / 117.3 ps (own); 79.1 ps sign-off figure | 107.6 / 119.5 ps (own); 81.3 ps sign-off figure | `layout_checks` / sign-off clocks |
+| Core reset pin bound, func SS | 0 | core_rst_n +26.3 ps, smp_rst_n +21.1 ps | met (sign-off slack passes; the figure was not read in R15) | sign-off slack |
+| Setup, func SS / TT / FF | 0 | -16.3 ps (6 endpoints, TNS -73.6 ps) / +68.3 / +91.5 ps (estimate: typical-only SRAM views) | -2.2 ps (3 endpoints, TNS -3.0 ps) / +67.5 / +90.6 ps (estimate: typical-only SRAM views) | sign-off slack |
+| Hold, func SS / TT / FF | 0 | +17.1 / +11.0 / +3.1 ps | +17.7 / +11.6 / +2.4 ps | sign-off slack |
+| Setup / hold, shift, worst corner | 0 | setup +474.3 / +686.6 / +803.6, hold +17.1 / +11.0 / +3.1 ps (SS / TT / FF) | setup +475.5 / +687.6 / +804.2, hold +17.7 / +11.6 / +2.4 ps (SS / TT / FF) | sign-off slack |
+| Data slew at SS / TT / FF | 100 ps | 66 / 17 / 7 pins over, worst 126.3 ps; every port buffered | 516 / 362 / 313 pins over, worst 415 ps; every port buffered | sign-off electrical |
+| Static IR drop at SS (estimate: typical-only SRAM models) | 2% | 1.80% (VSS 1.59%) | 1.80% (VSS 1.59%), from `signoff run --only grid,ir` with the supply rows out of `signoff/pending` | sign-off ir |
+| Supply connections | every cell's supply pins on their nets | pass | pass (the reset port buffers on VDD and VSS), from `signoff run --only grid,ir` with the supply rows out of `signoff/pending` | sign-off grid |
+| Power at SS (estimate: typical-only SRAM models) |  | 122.6 mW | 122.5 mW | sign-off power |
 | Global routing overflow | none | none (flow log) | none | flow log |
-| Router markers | none | 0 after the 6th iteration (34,945 after the first pass); the ECO's route: 0 after the 2nd (flow log) | 0 after the 7th iteration (34,679 after the first pass) | router log / sign-off routing |
-| DRC beyond a stock block | none | none on 130 of 650 windows (the V1 corner mend), partial sign-off run | 2 markers (V1.S.2) on 130 of 650 windows, as in R14: router V1 cuts beside leaf clock gates' own cuts | sign-off drc |
-| LVS | clean | not read for R17 (no full sign-off run) | pass | sign-off lvs |
+| Router markers | none | 0 after the 6th iteration (34,945 after the first pass); the ECO's route: 0 after the 2nd (flow log); sign-off routing passes | 0 after the 7th iteration (34,679 after the first pass) | router log / sign-off routing |
+| DRC beyond a stock block | none | none on 130 of 650 windows (the V1 corner mend) | 2 markers (V1.S.2) on 130 of 650 windows, as in R14: router V1 cuts beside leaf clock gates' own cuts | sign-off drc |
+| LVS | clean | pass | pass | sign-off lvs |
 | Antennas | none | N/A: no antenna rules for this kit | N/A: no antenna rules for this kit | sign-off antenna |
-| RTL against the layout | pass | not read for R17 (no full sign-off run) | pass (7 of 7; 525 of 55,280 compare points rest on random cycles) | sign-off rtl |
-| Equivalence, gate simulation, crossings, structure | pass | not read for R17 (no full sign-off run) | pass | sign-off |
+| RTL against the layout | pass | pass (7 of 7; 525 of 55,280 compare points rest on random cycles) | pass (7 of 7; 525 of 55,280 compare points rest on random cycles) | sign-off rtl |
+| Equivalence, gate simulation, crossings, structure | pass | pass | pass | sign-off |
 | Scan shift, four-state | pass | pass (8 chains, 17,807 flops) / pass, on the final netlist | pass (8 chains, 17,807 flops) / pass, on the final netlist | own checks |
 | SLVT share | at most 25% | 3.28% (own) | 3.37% (own) | `layout_checks` |
 | Utilization, routed | at most 53% | 54.83% (own) | 54.68% (own; 54.68% sign-off) | `layout_checks` |
@@ -122,31 +117,28 @@ mutants (three survivors left), the constraints in both modes with every
 exception reasoned and every crossing listed, scan stitching, the floorplan,
 taps, macros and power grid, the clock structure (one gating level, local
 leaf gates, no delay chains, a spine of equal branches above them), a global
-route without overflow, detailed routing to no markers, LVS, hold in both
-modes at every corner, a buffer at every port, every cell's supply pins on
-their nets (run R15), the hand-off view scripts with their read-back, and
-the integration notes.
+route without overflow, detailed routing to no markers, DRC beyond a stock
+block and LVS (run R17), hold in both modes at every corner, a buffer at
+every port, every cell's supply pins on their nets, IR drop under 2%, the
+hand-off view scripts with their read-back, and the integration notes.
 
-Open, each in `signoff/pending` with its figure (run R15 unless named; run
-R17's partial sign-off run read setup -16.3 ps, 66 slew pins and no V1.S.2
-marker):
-setup at SS (-2.2 ps on 3 endpoints from `u_regs.rd_addr` to the Gram banks'
-port clock gates, every cell SLVT, against about 105 ps of clock spread
-between the spine's east and west halves), data slew (516 pins over 100 ps
-at SS; 405 of the 466 worst-corner pins of R14's routed database lie on nets
-that the global route takes round a Gram bank pair, two to four times their
-pins' distance), two V1.S.2 DRC markers (router V1 cuts 18.4 and 20.6 nm, corner to corner, from the own V1 cuts of two leaf clock gates ICGx8DC_ASAP7_75t_SL), clock slew (73.8 ps on 6 pins, own check), core skew
-(107.6 / 119.5 ps against 80, own check), the trunk layers (693 um of short
-router pieces off M6 and M7), routed utilization (54.68% against 53%), the
-mean core latency against the tree's acceptance figure of 400 ps (432.4 ps
-at SS in sign-off), views of a passing layout, and three surviving mutants.
+Open, each in `signoff/pending` with its figure (run R17 unless named):
+setup at SS (-16.3 ps on 6 endpoints from `u_regs.rd_addr` and
+`u_regs.rd_rf` to the Gram banks' port clock gates, every cell SLVT, the
+enables reaching the gates through buffer chains that run east and back),
+data slew (66 pins over 100 ps at SS, worst 126.3 ps), clock slew (73.2 ps
+on 7 first-level buffer inputs, own check), core skew (105.5 / 117.3 ps
+against 80, own check), the trunk layers (703 um of clock wire off M6 and
+M7, own check), routed utilization (54.83% against 53%), the mean core
+latency against the tree's acceptance figure of 400 ps (432.2 ps at SS in
+sign-off), views of a passing layout, and three surviving mutants.
 The ECO's rerouting round (`flow/eco_reroute.tcl`, `flow/eco_route.tcl`)
-now routes in a process of its own per try, which got past DRT-1231 in
-runs R16 and R17, and runs with its repair off (`ECO_RR_REPAIR = 0`, from
-run R16), as the V1 corner mend (`flow/v1_corner.tcl`) alone; the buffers
-for the detoured nets are placed at global route (`flow/grt_detours.tcl`,
-run R17), which in R17's global route cost 49.7 ps of setup in that
-reading, not yet read path by path.
+routes in a process of its own per try, which got past DRT-1231 in runs R16
+and R17, and runs with its repair off (`ECO_RR_REPAIR = 0`, from run R16):
+it re-drives loads from nearer points of their own buffer trees
+(`flow/eco_redrive.tcl`) and mends the V1 corner pairs
+(`flow/v1_corner.tcl`); the buffers for the detoured nets are placed at
+global route (`flow/grt_detours.tcl`, run R17).
 Found and not explained: with the SLVT LEF in the database through
 placement, two scan inputs (`u_regs.cfg_noise_floor[11]`,
 `u_regs.cfg_pivot_floor[25]`) come out unconstrained, so the flow adds SLVT
