@@ -261,13 +261,34 @@ export ECO_REDRIVE_PS_PER_UM = 0.5
 export ECO_REDRIVE_GAIN_PS = 20
 export ECO_REDRIVE_INVERTER = INVx3_ASAP7_75t_SL
 export ECO_REDRIVE_INVERTER_PS = 15
+# Useful skew at clock gates (eco_gate_skew.tcl), ahead of the re-driving: the clock gates whose
+# enable is short of ECO_GATE_SKEW_MARGIN, grouped by their clock net, get one ECO_GATE_SKEW_BUFFER
+# ahead of their clock pins, kept only where their enables gain, the paths launched by their
+# registers keep the margin and hold keeps ECO_HOLD_MARGIN. In run R18 the enables of Gram bank
+# 7's port clock gates u_cell_3 to u_cell_8 missed setup at SS by up to 8.0 ps after re-driving
+# (the enable's buffers run round bank pair 4/5, with no point of their tree near the gates), while
+# the paths launched by the gates' registers had 656 to 716 ps to spare at SS and hold at their
+# inputs 36 to 73 ps. The margin is above the round's own 5 ps since re-driving other loads of an
+# enable tree adds wire to it, which in R18 cost those gates 10 to 14 ps that the round, without
+# the new nets' parasitics, did not see.
+export ECO_GATE_SKEW = 1
+export ECO_GATE_SKEW_MARGIN = 15
+export ECO_GATE_SKEW_BUFFER = BUFx2_ASAP7_75t_R
+# With ECO_RR_DETOUR = 1 (and ECO_RR_REPAIR = 0) the rerouting round buffers detoured nets over the
+# slew limit along their routed paths (detour_lib.tcl, with the ECO_DETOUR_ settings below) and
+# repairs nothing else; loads with less than ECO_DETOUR_SETUP_FLOOR ps of setup slack are left.
+# In run R18, 50 of the 55 pins over the limit at SS lay on nets with 80 to 133 um of wire, 1.5 to
+# 3 times their pins' distance, driven by BUFx3 to BUFx6f cells. The buffers are SLVT since no Vt
+# round follows the rerouting round.
+export ECO_RR_DETOUR = 1
+export ECO_DETOUR_SETUP_FLOOR = 30
 # Detoured nets: a load over the slew limit whose routed path is at least ECO_DETOUR_MIN_UM and
 # ECO_DETOUR_RATIO times the pins' distance takes a buffer every ECO_DETOUR_SEGMENT_UM along the
 # path. On R14's routed database 405 of the 466 pins over the limit lay on such paths.
 export ECO_DETOUR_MIN_UM = 80
 export ECO_DETOUR_RATIO = 1.5
 export ECO_DETOUR_SEGMENT_UM = 60
-export ECO_DETOUR_BUFFER = BUFx4f_ASAP7_75t_L
+export ECO_DETOUR_BUFFER = BUFx4f_ASAP7_75t_SL
 # With ECO_NEIGHBOUR_NETS = 1, cells within ECO_NEIGHBOUR_UM across (and a row above and below) a
 # new or moved cell have their signal nets routed again too (see eco_reroute.tcl: off, since on
 # R14's database it made the route as heavy as a whole block's). A detailed route that stops on

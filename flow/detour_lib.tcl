@@ -219,7 +219,8 @@ proc detour_slew_loads { report } {
 # Plans and places the buffers along the detoured paths of the loads in report's violations, with
 # graph_proc (detour_wire_graph or detour_guide_graph) for the route; the buffers are named
 # prefix_N. The caller holds the global router's incremental mode. Returns {buffers pins plans}.
-proc detour_buffer { graph_proc report min_um ratio segment_um cell prefix } {
+# A load whose setup slack is under setup_floor (ps) is left to the resizer too.
+proc detour_buffer { graph_proc report min_um ratio segment_um cell prefix { setup_floor -1e9 } } {
   if { $graph_proc eq "detour_guide_graph" } {
     set ::detour_grid [detour_gcell_grid]
   }
@@ -231,6 +232,10 @@ proc detour_buffer { graph_proc report min_um ratio segment_um cell prefix } {
   set skipped 0
   foreach pin_name [dict keys $loads] {
     set pin [sta::find_pin $pin_name]
+    if { [get_property $pin slack_max] < $setup_floor } {
+      incr skipped
+      continue
+    }
     set net [get_nets -of_objects $pin]
     set db_net [sta::sta_to_db_net $net]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]

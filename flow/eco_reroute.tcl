@@ -3,7 +3,8 @@
 #  1. load ECO_RR_IN (the routed database with the Vt swaps) and read ECO_RR_SPEF, the extraction
 #     that the Vt round made of the same wires, for each corner
 #  2. take the fillers out and start the global router's incremental mode
-#  3. with ECO_REDRIVE = 1, re-drive the loads of short setup endpoints and of slew misses from a
+#  3. with ECO_GATE_SKEW = 1, delay the clock of clock gates whose enables are short (eco_gate_skew.tcl);
+#     with ECO_REDRIVE = 1, re-drive the loads of short setup endpoints and of slew misses from a
 #     nearer point of their own repeater tree (eco_redrive.tcl); with ECO_RR_REPAIR = 1, buffer the
 #     detoured nets whose pins miss the slew limit (detour_lib.tcl), then repair slew and
 #     capacitance, setup (sizing and buffers) and hold with the extracted parasitics
@@ -22,6 +23,7 @@ source $::env(FLOW_DIR)/eco_lib.tcl
 source $::env(FLOW_DIR)/slvt.tcl
 source $::env(FLOW_DIR)/detour_lib.tcl
 source $::env(FLOW_DIR)/eco_redrive.tcl
+source $::env(FLOW_DIR)/eco_gate_skew.tcl
 
 load_design [eco_env ECO_RR_IN 6_1_fill.odb] 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -118,6 +120,14 @@ global_route -start_incremental -allow_congestion
 set_dont_use $::env(DONT_USE_CELLS)
 slvt_allow
 
+# Useful skew at clock gates whose enable is short of ECO_GATE_SKEW_MARGIN (eco_gate_skew.tcl), with
+# the extraction's timing, before any other change of this round.
+if { [eco_env ECO_GATE_SKEW 0] } {
+  eco_gate_skew [eco_env ECO_GATE_SKEW_MARGIN 20] [eco_env ECO_HOLD_MARGIN 3] \
+    [eco_env ECO_GATE_SKEW_BUFFER BUFx2_ASAP7_75t_R] $::env(REPORTS_DIR)/6_0_eco_rr_gate_skew.rpt
+  eco_figures rr_after_gate_skew
+}
+
 # Loads re-driven from a nearer point of their own repeater tree (eco_redrive.tcl): the setup
 # endpoints short of ECO_SETUP_MARGIN and, with ECO_REDRIVE_SLEW = 1, the loads over the slew limit.
 if { [eco_env ECO_REDRIVE 0] } {
@@ -145,6 +155,14 @@ if { [eco_env ECO_RR_REPAIR 1] } {
     -max_iterations [eco_env ECO_HOLD_ITERATIONS 300]
   eco_figures rr_after_repair
 } else {
+  # With ECO_RR_DETOUR = 1 the detoured nets over the slew limit still take their buffers along
+  # the routed path, with no repair after them.
+  if { [eco_env ECO_RR_DETOUR 0] } {
+    detour_buffer detour_wire_graph $::env(REPORTS_DIR)/6_0_eco_rr_slew.rpt [eco_env ECO_DETOUR_MIN_UM 80] \
+      [eco_env ECO_DETOUR_RATIO 1.5] [eco_env ECO_DETOUR_SEGMENT_UM 60] [eco_env ECO_DETOUR_BUFFER BUFx4f_ASAP7_75t_L] \
+      eco_detour [eco_env ECO_DETOUR_SETUP_FLOOR 30]
+    eco_figures rr_after_detour
+  }
   puts "eco: round rr without repair (ECO_RR_REPAIR = 0)"
 }
 
