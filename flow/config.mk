@@ -270,8 +270,11 @@ export ECO_REDRIVE_INVERTER_PS = 15
 # the paths launched by the gates' registers had 656 to 716 ps to spare at SS and hold at their
 # inputs 36 to 73 ps. The margin is above the round's own 5 ps since re-driving other loads of an
 # enable tree adds wire to it, which in R18 cost those gates 10 to 14 ps that the round, without
-# the new nets' parasitics, did not see.
-export ECO_GATE_SKEW = 1
+# the new nets' parasitics, did not see. A trial on R17's database with sign-off's SS extraction
+# took every one of the seven buffers back: the enables gained 33 to 42 ps, but hold at the gates'
+# registers fell by 42 to 131 ps (to -93 ps), more than the enables gained, which is not read yet;
+# so the step is off.
+export ECO_GATE_SKEW = 0
 export ECO_GATE_SKEW_MARGIN = 15
 export ECO_GATE_SKEW_BUFFER = BUFx2_ASAP7_75t_R
 # With ECO_RR_DETOUR = 1 (and ECO_RR_REPAIR = 0) the rerouting round buffers detoured nets over the
