@@ -272,7 +272,11 @@ export ECO_REDRIVE_INVERTER_PS = 15
 # enable tree adds wire to it, which in R18 cost those gates 10 to 14 ps that the round, without
 # the new nets' parasitics, did not see. A trial on R17's database with sign-off's SS extraction
 # took every one of the seven buffers back: the enables gained 33 to 42 ps, but hold at the gates'
-# registers fell by 42 to 131 ps (to -93 ps), more than the enables gained, which is not read yet;
+# registers fell by 42 to 131 ps (to -93 ps), more than the enables gained. Read on one gate
+# (bank 7's u_cell, sign-off's SS extraction): the BUFx2 RVT took 54.5 ps on the late clock and
+# about 37 ps on the early one (derates, and its 47 ps edge into the gate), and the tightest hold
+# behind the gate is a scan path (bank 3's wdata_q[52] to bank 7's addr_q[1]/SI, 45.4 ps), which
+# fell to -8.9 ps; a faster cell with a delay near the enables' need (10 to 20 ps) is not tried yet,
 # so the step is off.
 export ECO_GATE_SKEW = 0
 export ECO_GATE_SKEW_MARGIN = 15

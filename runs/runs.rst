@@ -267,3 +267,14 @@ estimates.
      - 128,776
      - 54.8% routed
      - ``r17_grt_detours.rst``
+   * - R18
+     - R17's routed database; the ECO of ``1da49df`` (Vt round, then the rerouting round with the re-driving of ``flow/eco_redrive.tcl`` and the V1 corner mend)
+     - GDS; ``--only slack,electrical,drc`` (from ``93b793d``): slack open at setup -8.0 ps on 6 endpoints, electrical open at 55 / 11 / 6 slew pins at SS / TT / FF, drc passes
+     - -16.3 after the Vt round; +1.9 in the round's reading after the re-driving (no parasitics on the changed nets); -8.0 in the partial sign-off run
+     - -0.038 in the partial sign-off run
+     - +3.1 in the partial sign-off run (FF)
+     - as R17
+     - the round's route: 255 markers after the first pass, none after the 3rd iteration (a retry after DRT-1231); no DRC marker beyond stock on 130 of 650 windows
+     - 128,776
+     - not read
+     - ``r18_redrive.rst``
