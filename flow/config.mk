@@ -276,8 +276,9 @@ export ECO_REDRIVE_INVERTER_PS = 15
 # (bank 7's u_cell, sign-off's SS extraction): the BUFx2 RVT took 54.5 ps on the late clock and
 # about 37 ps on the early one (derates, and its 47 ps edge into the gate), and the tightest hold
 # behind the gate is a scan path (bank 3's wdata_q[52] to bank 7's addr_q[1]/SI, 45.4 ps), which
-# fell to -8.9 ps; a faster cell with a delay near the enables' need (10 to 20 ps) is not tried yet,
-# so the step is off.
+# fell to -8.9 ps. With BUFx2 SLVT on R18's database (its partial sign-off run's SS extraction) the
+# enables gained 22 to 31 ps and hold at the gates' registers fell by 30 to 106 ps; one buffer of
+# six (one gate) was kept. A buffer's delay is too coarse here, so the step is off.
 export ECO_GATE_SKEW = 0
 export ECO_GATE_SKEW_MARGIN = 15
 export ECO_GATE_SKEW_BUFFER = BUFx2_ASAP7_75t_R

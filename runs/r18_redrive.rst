@@ -84,8 +84,10 @@ enables gained, so every buffer was taken back. Read on one gate (bank 7's
 ``u_cell``): the BUFx2 RVT took 54.5 ps on the late clock and about 37 ps on
 the early one, and the tightest hold behind the gate is a scan path (bank
 3's ``wdata_q[52]`` to bank 7's ``addr_q[1]/SI``, +45.4 ps), which fell to
--8.9 ps. A faster cell with a delay near the enables' need (10 to 20 ps)
-was not tried; the step is off (``ECO_GATE_SKEW = 0``).
+-8.9 ps. With BUFx2 SLVT on R18's database (the partial sign-off run's SS
+extraction) the enables gained 22 to 31 ps and hold at the gates' registers
+fell by 30 to 106 ps; one buffer of six was kept. A buffer's delay is too
+coarse for this margin, so the step is off (``ECO_GATE_SKEW = 0``).
 
 Open after R18
 --------------
