@@ -290,6 +290,18 @@ export ECO_GATE_SKEW_BUFFER = BUFx2_ASAP7_75t_R
 # round follows the rerouting round.
 export ECO_RR_DETOUR = 1
 export ECO_DETOUR_SETUP_FLOOR = 30
+# Clock trunk nets on M6 and M7 (eco_trunk_guides.tcl): with ECO_TRUNK_GUIDES = 1 the rerouting
+# round takes the wires off every trunk net (every load a buffer, inverter or clock gate) with wire
+# off M6 and M7 beyond ECO_TRUNK_ACCESS_UM of its pins, and draws its guides again on M6 and M7
+# (the boxes at its pins keep their layers). The global route put these nets' guides partly on M5
+# and M4 although its clock range is M6 and M7 (route_layers.tcl): in run R17
+# core_clk_tree_s4_r1011_t0_out had 22 guide boxes on M5 and 39 um of routed wire there. On R17's
+# routed database the step found 91 such nets with 770.6 um of wire off those layers, the own
+# layout check's figure (703.4 um of core trunk, 67.2 um of sample trunk); it has not been routed
+# yet, and it routes clock nets again after the Vt round has fixed hold (+3.1 ps at FF in R17), so
+# it is off.
+export ECO_TRUNK_GUIDES = 0
+export ECO_TRUNK_ACCESS_UM = 1.5
 # Detoured nets: a load over the slew limit whose routed path is at least ECO_DETOUR_MIN_UM and
 # ECO_DETOUR_RATIO times the pins' distance takes a buffer every ECO_DETOUR_SEGMENT_UM along the
 # path. On R14's routed database 405 of the 466 pins over the limit lay on such paths.

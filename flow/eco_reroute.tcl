@@ -227,5 +227,12 @@ if { $unguided > 0 } {
   error "eco: $unguided nets to route have no guides"
 }
 
+# With ECO_TRUNK_GUIDES = 1 the clock trunk nets with wire off M6 and M7 lose their wires and take
+# guides on M6 and M7 (eco_trunk_guides.tcl); the detailed route that follows routes them.
+if { [eco_env ECO_TRUNK_GUIDES 0] } {
+  source $::env(FLOW_DIR)/eco_trunk_guides.tcl
+  eco_trunk_guides {core_clk smp_clk} [eco_env ECO_TRUNK_ACCESS_UM 1.5]
+}
+
 orfs_write_db $::env(RESULTS_DIR)/[eco_env ECO_RR_PLACED 6_0_eco_rr_placed.odb]
 puts "eco: round rr placed and globally routed, written to [eco_env ECO_RR_PLACED 6_0_eco_rr_placed.odb]"
