@@ -287,9 +287,14 @@ export ECO_GATE_SKEW_BUFFER = BUFx2_ASAP7_75t_R
 # repairs nothing else; loads with less than ECO_DETOUR_SETUP_FLOOR ps of setup slack are left.
 # In run R18, 50 of the 55 pins over the limit at SS lay on nets with 80 to 133 um of wire, 1.5 to
 # 3 times their pins' distance, driven by BUFx3 to BUFx6f cells. The buffers are SLVT since no Vt
-# round follows the rerouting round.
+# round follows the rerouting round. Run R19 (a floor of 30 ps, 80 um and 1.5 times) left 15 pins
+# over the limit at SS: 8 on such nets with 8 to 24 ps of setup slack, 4 on nets of 67 to 117 um
+# whose path to the load was shorter than 80 um or under 1.5 times the pins' distance, and 3 flop
+# inputs behind RVT drivers; hence 5 ps (ECO_SETUP_MARGIN), 60 um and 1.3 times. A buffer at the
+# middle of about 100 um of wire costs about what the halved wire saves, and the sharper edge
+# speeds the load.
 export ECO_RR_DETOUR = 1
-export ECO_DETOUR_SETUP_FLOOR = 30
+export ECO_DETOUR_SETUP_FLOOR = 5
 # Clock trunk nets on M6 and M7 (eco_trunk_guides.tcl): with ECO_TRUNK_GUIDES = 1 the rerouting
 # round takes the wires off every trunk net (every load a buffer, inverter or clock gate) with wire
 # off M6 and M7 beyond ECO_TRUNK_ACCESS_UM of its pins, and draws its guides again on M6 and M7
@@ -305,8 +310,8 @@ export ECO_TRUNK_ACCESS_UM = 1.5
 # Detoured nets: a load over the slew limit whose routed path is at least ECO_DETOUR_MIN_UM and
 # ECO_DETOUR_RATIO times the pins' distance takes a buffer every ECO_DETOUR_SEGMENT_UM along the
 # path. On R14's routed database 405 of the 466 pins over the limit lay on such paths.
-export ECO_DETOUR_MIN_UM = 80
-export ECO_DETOUR_RATIO = 1.5
+export ECO_DETOUR_MIN_UM = 60
+export ECO_DETOUR_RATIO = 1.3
 export ECO_DETOUR_SEGMENT_UM = 60
 export ECO_DETOUR_BUFFER = BUFx4f_ASAP7_75t_SL
 # With ECO_NEIGHBOUR_NETS = 1, cells within ECO_NEIGHBOUR_UM across (and a row above and below) a

@@ -184,6 +184,8 @@ proc eco_hold_vt { keep } {
       }
     }
     set changed {}
+    set slews [sta::max_slew_violation_count]
+    set slew_back 0
     dict for {name inst} $candidates {
       if { $name in $keep || ![eco_vt_free $inst] } {
         continue
@@ -205,6 +207,13 @@ proc eco_hold_vt { keep } {
         replace_cell $inst $cell
         continue
       }
+      # or adds a pin over the slew limit (in run R19 three flop inputs stayed 0.2 to 1.3 ps over
+      # it behind BUFx2 and BUFx3 drivers that this round had made RVT)
+      if { [sta::max_slew_violation_count] > $slews } {
+        replace_cell $inst $cell
+        incr slew_back
+        continue
+      }
       lappend changed [list $inst $cell]
     }
     if { [llength $changed] == 0 } {
@@ -219,8 +228,8 @@ proc eco_hold_vt { keep } {
       break
     }
     incr total [llength $changed]
-    puts [format "eco: hold round %d, %d paths short, %d cells to RVT, hold %.1f ps, setup %.1f ps" \
-      $round [llength $ends] [llength $changed] [worst_slack -min] [worst_slack -max]]
+    puts [format "eco: hold round %d, %d paths short, %d cells to RVT (%d more taken back for slew), hold %.1f ps,\
+      setup %.1f ps" $round [llength $ends] [llength $changed] $slew_back [worst_slack -min] [worst_slack -max]]
   }
   return $total
 }
