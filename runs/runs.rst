@@ -278,3 +278,14 @@ estimates.
      - 128,776
      - not read
      - ``r18_redrive.rst``
+   * - R19
+     - R17's routed database; the ECO of ``da98df4`` (Vt round, then the rerouting round with the re-driving, buffers along detoured nets over the slew limit and the V1 corner mend)
+     - GDS; sign-off (``--record`` from ``3d963c2``): SIGNOFF FAIL (26 passed; failed: slack only on its pending row, setup met everywhere; open: electrical with 15 / 2 / 1 slew pins at SS / TT / FF); run of record from here
+     - -16.3 after the Vt round; +1.9 in the round's reading; +1.8 sign-off
+     - 0 sign-off
+     - +3.1 sign-off (FF)
+     - as R17
+     - the round's route: 1,460 markers after the first pass, none after the 3rd iteration (a third try after two DRT-1231 stops); no DRC marker beyond stock on 130 of 650 windows
+     - 128,776
+     - 54.84% routed
+     - ``r19_detour_eco.rst``

@@ -10,34 +10,41 @@ block, `fillet_bcc`, on ASAP7 at 900 MHz with 13 SRAM macros, built to a
 long-life grade (7% aging derate on top of OCV, 100 ps data and 60 ps clock
 transitions, SLVT capped at 25%).
 
-![Routed layout of run R17 (make picture, from the final report's image): supply straps olive over the signal routing of the core](doc/images/routed.png)
+![Routed layout of run R19 (make picture, from the final report's image): supply straps olive over the signal routing of the core](doc/images/routed.png)
 
 **State: not signed off.** The RTL is complete at full size and passes its
 bench, coverage and mutant bars. It was frozen at commit `59f54f2`, and the
 one change since (`30334a9`, the solve unit's final value registered) quotes
-a failing path. Run R17 is the run of record: its sign-off run (`signoff
-run --record` from `80c8435`) read SIGNOFF FAIL with 25 checks passed, among
-them LVS, DRC beyond a stock block (no V1.S.2 marker left by the ECO's V1
-corner mend), routing, the clocks, `rtl`, power, IR drop (1.80%) and hold in
-both modes at every corner. `drc` failed only on its pending row, which had
-no failure under it and is gone now. Setup (-16.3 ps at SS on 6 endpoints,
-the enables of the Gram banks' port clock gates) and data slew (66 pins over
-100 ps at SS, worst 126.3 ps) stay open (record
-[runs/r17_grt_detours.rst](runs/r17_grt_detours.rst)). The table gives
-R17's figures beside R15's, each from that run's sign-off unless marked.
+a failing path. Run R19 is the run of record: its sign-off run (`signoff
+run --record` from `3d963c2`) read SIGNOFF FAIL with 26 checks passed, among
+them LVS, DRC beyond a stock block, routing, the clocks, `rtl`, power, IR
+drop (1.80%), and setup and hold in both modes at every corner (setup
++1.8 ps at SS, hold +3.1 ps at FF). `slack` failed only on its pending row,
+which had no failure under it and is gone now. Data slew stays open: 15
+pins over 100 ps at SS (2 at TT, 1 at FF), worst 121.1 ps (record
+[runs/r19_detour_eco.rst](runs/r19_detour_eco.rst)). The own layout checks
+still fail on clock slew, core skew, the trunk layers and utilization. The
+table gives R19's figures beside R17's, each from that run's sign-off
+unless marked.
 
-Runs R16 and R17 followed R15. R16 ran the rerouting ECO round with its
-repair on R15's routed database: its detailed route now converges (each try
-in a process of its own) and it left no V1.S.2 marker, but the repair put
-new detoured nets and twelve weak cells that its process had not barred on
-the layout, and sign-off read setup -565.3 ps and 228 slew pins, so the
-round ran as the V1 corner mend alone. R17 places the buffers for the
-detoured nets at global route instead: sign-off read 66 pins over the slew
-limit at SS (R15: 516) and setup -16.3 ps (R15: -2.2 ps). The ECO's
-rerouting round now also re-drives the loads of short setup endpoints and
-of slew misses from nearer points of their own buffer trees
-(`flow/eco_redrive.tcl`, `1da49df`), not yet run to sign-off.
+Runs R18 and R19 ran the ECO again on R17's routed database. Its rerouting
+round re-drives the loads of short setup endpoints and of slew misses from
+nearer points of their own buffer trees (`flow/eco_redrive.tcl`): in R17 the
+enables of the Gram banks' port clock gates came through buffer chains that
+run east and back, while points of the same tree stood 10 to 60 um from the
+gates, 200 to 290 ps earlier. R18 (re-driving alone) read setup -8.0 ps and
+55 slew pins in a partial sign-off run; R19 adds buffers along the detoured
+nets over the slew limit in the same round and read setup +1.8 ps and 15
+slew pins. R19's setup margin rests on its route: the path is R18's, whose
+`place67207` stage took 9.9 ps less in R19's route.
 
+* Run R19: R17's routed database and the ECO of `da98df4`: the Vt round,
+  then the rerouting round with the re-driving (20 loads, one new inverter,
+  18 buffers removed), 42 buffers along detoured nets and the V1 corner
+  mend; record [runs/r19_detour_eco.rst](runs/r19_detour_eco.rst).
+* Run R18: R17's routed database and the ECO of `1da49df` (re-driving
+  alone); partial sign-off run; record
+  [runs/r18_redrive.rst](runs/r18_redrive.rst).
 * Run R17: R15's placement and tree and the flow of `3cad3bb` from the
   global route on: after the stage's repairs, buffers along the nets that
   its incremental routes sent round a Gram bank pair, three rounds with the
@@ -76,39 +83,39 @@ of slew misses from nearer points of their own buffer trees
 
 The run table is [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | R17 (`3cad3bb` from the global route on R15's placement and tree, ECO of `789fbe8`), sign-off (`--record` from `80c8435`) unless marked | R15 (`2e15345` from the tree on R14's placement, Vt ECO of `e4eb765`), sign-off unless marked | Where |
+| Target | Specification | R19 (R17's routed database, ECO of `da98df4`), sign-off (`--record` from `3d963c2`) unless marked | R17 (`3cad3bb` from the global route on R15's placement and tree, ECO of `789fbe8`), sign-off (`--record` from `80c8435`) unless marked | Where |
 |---|---|---|---|---|
 | Beam cycles, four lanes | at most 536 | 536 | 536 | sign-off bench |
 | Solve cycles, four lanes | under 28,000 | 27,571 | 27,571 | sign-off bench |
-| Diagonal read to first scaled element | at most 20 cycles | as R15 (the same RTL; not run for R17) | 19 (`124184d`, RTL unchanged since) | `scripts/rsqrt_latency.py` |
+| Diagonal read to first scaled element | at most 20 cycles | 19 (`124184d`, RTL unchanged since) | 19 (`124184d`, RTL unchanged since) | `scripts/rsqrt_latency.py` |
 | Bench items | all pass | 14 of 14 | 14 of 14 | sign-off bench |
 | Coverage, lines / branches | 90% / 90% | 98.6% / 97.3% | 98.6% / 97.3% | sign-off coverage |
 | Mutants, all / control | 85% / 70% | 93.3% / 95% | 93.3% / 95% | sign-off mutants |
 | Cells after synthesis, macros included | planned size as measured | 128,763 | 128,763 | sign-off size |
-| Mean core clock latency at SS | at most 400 ps (tree acceptance) | 432.2 ps sign-off (the tree is R15's) | 432.4 ps sign-off (the tree stage's figure was not read in R15) | tree stage / sign-off clocks |
-| Core register latency at SS, own reading |  | 435.9 to 523.0 ps late (own, routed) | 436.0 to 525.6 ps late (own, routed) | `layout_checks` |
-| Clock pin slew | 60 ps at every pin of both trees, every corner | 53.4 ps sign-off (register clock pins); 73.2 ps at SS on 7 first-level buffer inputs (own) | 53.9 ps sign-off (register clock pins); 73.8 ps at SS on 6 first-level buffer inputs (own) | sign-off clocks / `layout_checks` |
-| Port register skew | within the command's bound | 11.3 ps (core func), 30.6 ps (core shift) | 30.5 ps | sign-off clocks |
-| Core skew at SS with derates, setup / hold | 80 ps | 105.5 / 117.3 ps (own); 79.1 ps sign-off figure | 107.6 / 119.5 ps (own); 81.3 ps sign-off figure | `layout_checks` / sign-off clocks |
-| Core reset pin bound, func SS | 0 | core_rst_n +26.3 ps, smp_rst_n +21.1 ps | met (sign-off slack passes; the figure was not read in R15) | sign-off slack |
-| Setup, func SS / TT / FF | 0 | -16.3 ps (6 endpoints, TNS -73.6 ps) / +68.3 / +91.5 ps (estimate: typical-only SRAM views) | -2.2 ps (3 endpoints, TNS -3.0 ps) / +67.5 / +90.6 ps (estimate: typical-only SRAM views) | sign-off slack |
-| Hold, func SS / TT / FF | 0 | +17.1 / +11.0 / +3.1 ps | +17.7 / +11.6 / +2.4 ps | sign-off slack |
-| Setup / hold, shift, worst corner | 0 | setup +474.3 / +686.6 / +803.6, hold +17.1 / +11.0 / +3.1 ps (SS / TT / FF) | setup +475.5 / +687.6 / +804.2, hold +17.7 / +11.6 / +2.4 ps (SS / TT / FF) | sign-off slack |
-| Data slew at SS / TT / FF | 100 ps | 66 / 17 / 7 pins over, worst 126.3 ps; every port buffered | 516 / 362 / 313 pins over, worst 415 ps; every port buffered | sign-off electrical |
-| Static IR drop at SS (estimate: typical-only SRAM models) | 2% | 1.80% (VSS 1.59%) | 1.80% (VSS 1.59%), from `signoff run --only grid,ir` with the supply rows out of `signoff/pending` | sign-off ir |
-| Supply connections | every cell's supply pins on their nets | pass | pass (the reset port buffers on VDD and VSS), from `signoff run --only grid,ir` with the supply rows out of `signoff/pending` | sign-off grid |
-| Power at SS (estimate: typical-only SRAM models) |  | 122.6 mW | 122.5 mW | sign-off power |
-| Global routing overflow | none | none (flow log) | none | flow log |
-| Router markers | none | 0 after the 6th iteration (34,945 after the first pass); the ECO's route: 0 after the 2nd (flow log); sign-off routing passes | 0 after the 7th iteration (34,679 after the first pass) | router log / sign-off routing |
-| DRC beyond a stock block | none | none on 130 of 650 windows (the V1 corner mend) | 2 markers (V1.S.2) on 130 of 650 windows, as in R14: router V1 cuts beside leaf clock gates' own cuts | sign-off drc |
+| Mean core clock latency at SS | at most 400 ps (tree acceptance) | 432.1 ps sign-off (the tree is R15's) | 432.2 ps sign-off (the tree is R15's) | tree stage / sign-off clocks |
+| Core register latency at SS, own reading |  | 435.9 to 522.9 ps late (own, routed) | 435.9 to 523.0 ps late (own, routed) | `layout_checks` |
+| Clock pin slew | 60 ps at every pin of both trees, every corner | 53.4 ps sign-off (register clock pins); 73.1 ps at SS on 7 first-level buffer inputs (own) | 53.4 ps sign-off (register clock pins); 73.2 ps at SS on 7 first-level buffer inputs (own) | sign-off clocks / `layout_checks` |
+| Port register skew | within the command's bound | 11.3 ps (core func), 30.6 ps (core shift) | 11.3 ps (core func), 30.6 ps (core shift) | sign-off clocks |
+| Core skew at SS with derates, setup / hold | 80 ps | 105.7 / 117.2 ps (own); 79.0 ps sign-off figure | 105.5 / 117.3 ps (own); 79.1 ps sign-off figure | `layout_checks` / sign-off clocks |
+| Core reset pin bound, func SS | 0 | core_rst_n +27.1 ps, smp_rst_n +21.1 ps | core_rst_n +26.3 ps, smp_rst_n +21.1 ps | sign-off slack |
+| Setup, func SS / TT / FF | 0 | +1.8 / +68.3 / +91.5 ps (estimate: typical-only SRAM views) | -16.3 ps (6 endpoints, TNS -73.6 ps) / +68.3 / +91.5 ps (estimate: typical-only SRAM views) | sign-off slack |
+| Hold, func SS / TT / FF | 0 | +17.1 / +11.0 / +3.1 ps | +17.1 / +11.0 / +3.1 ps | sign-off slack |
+| Setup / hold, shift, worst corner | 0 | setup +474.3 / +686.6 / +803.6, hold +17.1 / +11.0 / +3.1 ps (SS / TT / FF) | setup +474.3 / +686.6 / +803.6, hold +17.1 / +11.0 / +3.1 ps (SS / TT / FF) | sign-off slack |
+| Data slew at SS / TT / FF | 100 ps | 15 / 2 / 1 pins over, worst 121.1 ps; every port buffered | 66 / 17 / 7 pins over, worst 126.3 ps; every port buffered | sign-off electrical |
+| Static IR drop at SS (estimate: typical-only SRAM models) | 2% | 1.80% (VSS 1.59%) | 1.80% (VSS 1.59%) | sign-off ir |
+| Supply connections | every cell's supply pins on their nets | pass | pass | sign-off grid |
+| Power at SS (estimate: typical-only SRAM models) |  | 122.6 mW | 122.6 mW | sign-off power |
+| Global routing overflow | none | none (R17's global route) | none (flow log) | flow log |
+| Router markers | none | R17's route; the ECO's route: 0 after the 3rd iteration (flow log); sign-off routing passes | 0 after the 6th iteration (34,945 after the first pass); the ECO's route: 0 after the 2nd (flow log); sign-off routing passes | router log / sign-off routing |
+| DRC beyond a stock block | none | none on 130 of 650 windows | none on 130 of 650 windows (the V1 corner mend) | sign-off drc |
 | LVS | clean | pass | pass | sign-off lvs |
 | Antennas | none | N/A: no antenna rules for this kit | N/A: no antenna rules for this kit | sign-off antenna |
 | RTL against the layout | pass | pass (7 of 7; 525 of 55,280 compare points rest on random cycles) | pass (7 of 7; 525 of 55,280 compare points rest on random cycles) | sign-off rtl |
 | Equivalence, gate simulation, crossings, structure | pass | pass | pass | sign-off |
 | Scan shift, four-state | pass | pass (8 chains, 17,807 flops) / pass, on the final netlist | pass (8 chains, 17,807 flops) / pass, on the final netlist | own checks |
-| SLVT share | at most 25% | 3.28% (own) | 3.37% (own) | `layout_checks` |
-| Utilization, routed | at most 53% | 54.83% (own) | 54.68% (own; 54.68% sign-off) | `layout_checks` |
-| Clock trunk layers | M6 and M7 only | 703 um of core trunk wire off M6 and M7 beside vias (own) | 693 um of core trunk wire off M6 and M7 beside vias (own) | `layout_checks` |
+| SLVT share | at most 25% | 3.30% (own) | 3.28% (own) | `layout_checks` |
+| Utilization, routed | at most 53% | 54.84% (own) | 54.83% (own) | `layout_checks` |
+| Clock trunk layers | M6 and M7 only | 703 um of core trunk wire off M6 and M7 (own) | 703 um of core trunk wire off M6 and M7 beside vias (own) | `layout_checks` |
 | Hand-off views | from a signed-off layout | not made (no signed-off layout) | not made (no signed-off layout) | `make views` |
 
 Closed: the specification and reference model, the schedule proofs, the
@@ -118,27 +125,35 @@ exception reasoned and every crossing listed, scan stitching, the floorplan,
 taps, macros and power grid, the clock structure (one gating level, local
 leaf gates, no delay chains, a spine of equal branches above them), a global
 route without overflow, detailed routing to no markers, DRC beyond a stock
-block and LVS (run R17), hold in both modes at every corner, a buffer at
+block and LVS, setup and hold in both modes at every corner (run R19), a buffer at
 every port, every cell's supply pins on their nets, IR drop under 2%, the
 hand-off view scripts with their read-back, and the integration notes.
 
-Open, each in `signoff/pending` with its figure (run R17 unless named):
-setup at SS (-16.3 ps on 6 endpoints from `u_regs.rd_addr` and
-`u_regs.rd_rf` to the Gram banks' port clock gates, every cell SLVT, the
-enables reaching the gates through buffer chains that run east and back),
-data slew (66 pins over 100 ps at SS, worst 126.3 ps), clock slew (73.2 ps
-on 7 first-level buffer inputs, own check), core skew (105.5 / 117.3 ps
-against 80, own check), the trunk layers (703 um of clock wire off M6 and
-M7, own check), routed utilization (54.83% against 53%), the mean core
-latency against the tree's acceptance figure of 400 ps (432.2 ps at SS in
-sign-off), views of a passing layout, and three surviving mutants.
+Open, each in `signoff/pending` with its figure (run R19 unless named):
+data slew (15 pins over 100 ps at SS, worst 121.1 ps: 8 on detoured nets
+with too little setup slack for the ECO's buffers, 4 on nets outside its
+path bounds, 3 flop inputs behind RVT drivers), clock slew (73.1 ps on 7
+first-level buffer inputs, own check), core skew (105.7 / 117.2 ps against
+80, own check), the trunk layers (703 um of clock wire off M6 and M7, own
+check), routed utilization (54.84% against 53%), the mean core latency
+against the tree's acceptance figure of 400 ps (432.1 ps at SS in
+sign-off), views of a passing layout, and three surviving mutants. Setup
+is met by 1.8 ps on the enable of a Gram bank 7 port clock gate; its cause
+is the placement (the address decode for every bank stands at x = 236 to
+250 um, beside the shared address multiplexer, 120 to 165 um from bank 7's
+gates).
 The ECO's rerouting round (`flow/eco_reroute.tcl`, `flow/eco_route.tcl`)
 routes in a process of its own per try, which got past DRT-1231 in runs R16
 and R17, and runs with its repair off (`ECO_RR_REPAIR = 0`, from run R16):
 it re-drives loads from nearer points of their own buffer trees
-(`flow/eco_redrive.tcl`) and mends the V1 corner pairs
-(`flow/v1_corner.tcl`); the buffers for the detoured nets are placed at
-global route (`flow/grt_detours.tcl`, run R17).
+(`flow/eco_redrive.tcl`), buffers the detoured nets over the slew limit
+(`ECO_RR_DETOUR = 1`) and mends the V1 corner pairs
+(`flow/v1_corner.tcl`); the buffers for the detoured nets are first placed
+at global route (`flow/grt_detours.tcl`, run R17). Two further ECO steps
+are written and off: useful skew at clock gates (`flow/eco_gate_skew.tcl`,
+taken back wherever tried, since a buffer's delay cost hold behind the
+gates more than the enables gained) and the trunk nets' guides drawn again
+on M6 and M7 (`flow/eco_trunk_guides.tcl`, not routed yet).
 Found and not explained: with the SLVT LEF in the database through
 placement, two scan inputs (`u_regs.cfg_noise_floor[11]`,
 `u_regs.cfg_pivot_floor[25]`) come out unconstrained, so the flow adds SLVT
