@@ -1,5 +1,5 @@
-Run R20: detour buffers with a lower setup floor (not finished)
-===============================================================
+Run R20: detour buffers with a lower setup floor (stopped)
+=========================================================
 
 Run R20 takes run R17's routed database (``5_route.odb``) and runs the ECO
 stage of ``9715346``: as R19, with the Vt round's hold swaps taken back
@@ -37,6 +37,7 @@ flow's own reading. The rerouting round, in its own reading:
 
 The route stopped on DRT-1231 at the same two scan flop pins as in R19
 (first try at 60% of the first pass; second try after 1,831 and 112
-markers); the third try had 1,840 markers after the first pass and 116
-after the second when this record was written. R20 has no final database
-and no sign-off figure yet.
+markers), and the third try, after 1,840 and 116 markers, at a third pin
+(``u_lane_array.g_lane[0].u_lane.lane_in[29]$_DFF_P_/D``). The fourth try
+was stopped by hand, unfinished, to leave the machine free at the end of
+the working session; R20 has no final database and no sign-off figure.

@@ -291,12 +291,12 @@ estimates.
      - ``r19_detour_eco.rst``
    * - R20
      - R17's routed database; the ECO of ``9715346`` (R19's, with detour buffers down to 5 ps of setup slack and 60 um, and hold swaps that add a slew miss taken back)
-     - ECO route not finished at the time of this record (third try after two DRT-1231 stops); no sign-off run
+     - ECO route stopped by hand in its fourth try (three DRT-1231 stops); no final database, no sign-off run
      - +1.9 in the round's reading
      - not read
      - not read
      - as R17
-     - third try: 1,840 markers after the first pass, 116 after the second
+     - third try: 1,840 markers after the first pass, 116 after the second, then DRT-1231
      - 128,776
      - not read
      - ``r20_detour_floor.rst``

@@ -40,8 +40,9 @@ slew pins. R19's setup margin rests on its route: the path is R18's, whose
 
 * Run R20: R19's ECO with the detour buffers reaching loads with 5 ps of
   setup slack and shorter detours (`9715346`; 6 slew misses left in the
-  round's own reading); its route had not finished at this commit, and it
-  has no sign-off figure; record [runs/r20_detour_floor.rst](runs/r20_detour_floor.rst).
+  round's own reading); its route stopped three times on DRT-1231 (a
+  third pin in its third try) and its fourth try was stopped unfinished, so
+  it has no sign-off figure; record [runs/r20_detour_floor.rst](runs/r20_detour_floor.rst).
 * Run R19: R17's routed database and the ECO of `da98df4`: the Vt round,
   then the rerouting round with the re-driving (20 loads, one new inverter,
   18 buffers removed), 42 buffers along detoured nets and the V1 corner
