@@ -39,5 +39,4 @@ The route stopped on DRT-1231 at the same two scan flop pins as in R19
 (first try at 60% of the first pass; second try after 1,831 and 112
 markers), and the third try, after 1,840 and 116 markers, at a third pin
 (``u_lane_array.g_lane[0].u_lane.lane_in[29]$_DFF_P_/D``). The fourth try
-was stopped by hand, unfinished, to leave the machine free at the end of
-the working session; R20 has no final database and no sign-off figure.
+was stopped unfinished; R20 has no final database and no sign-off figure.

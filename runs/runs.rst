@@ -291,7 +291,7 @@ estimates.
      - ``r19_detour_eco.rst``
    * - R20
      - R17's routed database; the ECO of ``9715346`` (R19's, with detour buffers down to 5 ps of setup slack and 60 um, and hold swaps that add a slew miss taken back)
-     - ECO route stopped by hand in its fourth try (three DRT-1231 stops); no final database, no sign-off run
+     - ECO route stopped, unfinished, in its fourth try (three DRT-1231 stops); no final database, no sign-off run
      - +1.9 in the round's reading
      - not read
      - not read
