@@ -320,6 +320,15 @@ export ECO_DETOUR_BUFFER = BUFx4f_ASAP7_75t_SL
 # DRT-1231 (a pin without an access point) runs again, in a new process, with that pin's net
 # unrouted, up to ECO_ROUTE_RETRIES times; on R14's database one such pin, a scan flop's SE, routed
 # on the retry. ECO_V1_PASSES bounds the routes that the V1 corner check may ask for.
+# The rerouting round aims at ECO_RR_SLEW_MARGIN_PS under the data slew limit (in run R19 sign-off
+# read three flop inputs 0.2 to 1.3 ps over the limit that this round's estimate had under it),
+# and with ECO_RR_LONG_MIN_UM above 0 a load still over that aim whose routed path is at least so
+# long takes buffers along it, detoured or not (run R20's round left 6 pins on paths under the
+# detour bounds). ECO_RR_DROP_SEED names the file of pins that earlier ECO routes of this
+# placement named in DRT-1231, whose nets the first route try drops (see eco.tcl).
+export ECO_RR_SLEW_MARGIN_PS = 4
+export ECO_RR_LONG_MIN_UM = 30
+export ECO_RR_DROP_SEED = eco_drop_seed.txt
 export ECO_NEIGHBOUR_NETS = 0
 export ECO_NEIGHBOUR_UM = 1.0
 export ECO_ROUTE_RETRIES = 4

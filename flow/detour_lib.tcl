@@ -233,6 +233,8 @@ proc detour_buffer { graph_proc report min_um ratio segment_um cell prefix { set
   foreach pin_name [dict keys $loads] {
     set pin [sta::find_pin $pin_name]
     if { [get_property $pin slack_max] < $setup_floor } {
+      puts [format "detour: %s left, setup slack %.1f ps under the floor of %s ps" $pin_name \
+        [get_property $pin slack_max] $setup_floor]
       incr skipped
       continue
     }
@@ -240,6 +242,7 @@ proc detour_buffer { graph_proc report min_um ratio segment_um cell prefix { set
     set db_net [sta::sta_to_db_net $net]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if { $db_net eq "NULL" || [llength $driver] != 1 || [$db_net getSigType] ne "SIGNAL" } {
+      puts "detour: $pin_name left, not a signal net with one driver"
       incr skipped
       continue
     }
@@ -248,22 +251,27 @@ proc detour_buffer { graph_proc report min_um ratio segment_um cell prefix { set
       dict set graphs $net_name [$graph_proc $db_net]
     }
     set graph [dict get $graphs $net_name]
-    if { [dict size $graph] == 0 } {
-      incr skipped
-      continue
-    }
     set load_term [sta::sta_to_db_pin $pin]
     set driver_term [sta::sta_to_db_pin $driver]
     lassign [$load_term getAvgXY] ok lx ly
     lassign [$driver_term getAvgXY] ok dx dy
-    set points [detour_path $graph [detour_nearest $graph $dx $dy] [detour_nearest $graph $lx $ly]]
+    set points {}
+    if { [dict size $graph] > 0 } {
+      set points [detour_path $graph [detour_nearest $graph $dx $dy] [detour_nearest $graph $lx $ly]]
+    }
+    # a net that this round made or re-drove has no routed path to the load yet: the L-shaped path
+    # between the pins stands in, which no detour bound passes
     if { $points eq {} } {
-      incr skipped
-      continue
+      set bend [expr { abs($lx - $dx) }]
+      set points [list [list $dx $dy 0] [list $lx $dy $bend] [list $lx $ly [expr { $bend + abs($ly - $dy) }]]]
+      puts [format "detour: %s has no routed path from its driver, the L-shaped path of %.1f um stands in" \
+        $pin_name [expr { [lindex $points end 2] / 1000.0 }]]
     }
     set length [lindex $points end 2]
     set direct [expr { abs($lx - $dx) + abs($ly - $dy) }]
     if { $length < $min_um * 1000 || $length < $ratio * $direct } {
+      puts [format "detour: %s left, routed %.1f um for pins %.1f um apart (bounds %s um and %s times)" \
+        $pin_name [expr { $length / 1000.0 }] [expr { $direct / 1000.0 }] $min_um $ratio]
       incr skipped
       continue
     }

@@ -362,8 +362,34 @@ if { [eco_env ECO_REROUTE 0] } {
   # the detailed route: a process per pass and per try (eco_route.tcl)
   set input $::env(ECO_RR_PLACED)
   set written 0
+  # ECO_RR_DROP_SEED: a file in the flow folder with a pin a line (database names), pins that
+  # earlier routes of this placement named in DRT-1231; the first try of each pass drops their
+  # nets' wires at once, instead of stopping on them (about 10 to 20 minutes a try in runs R19 and
+  # R20). A seed pin that the database does not hold is left out.
+  set seed {}
+  set seed_names {}
+  if { [eco_env ECO_RR_DROP_SEED ""] ne "" } {
+    set in [open [file join $::env(FLOW_DIR) $::env(ECO_RR_DROP_SEED)]]
+    while { [gets $in line] >= 0 } {
+      set line [string trim $line]
+      if { $line ne "" && ![string match #* $line] } {
+        lappend seed_names $line
+      }
+    }
+    close $in
+  }
+  foreach pin_name $seed_names {
+    set slash [string last / $pin_name]
+    set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
+    if { $slash < 0 || $inst eq "NULL" || [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] eq "NULL" } {
+      puts "eco: seed pin $pin_name is not in the database, left out"
+      continue
+    }
+    lappend seed $pin_name
+  }
+  puts "eco: [llength $seed] seed pins for the route's drop list"
   for { set pass 1 } { $pass <= [eco_env ECO_V1_PASSES 2] && !$written } { incr pass } {
-    set drops {}
+    set drops $seed
     for { set try 0 } { 1 } { incr try } {
       set drop_file $::env(RESULTS_DIR)/6_0_eco_rr_drop_${pass}.txt
       set out [open $drop_file w]

@@ -379,7 +379,12 @@ proc eco_redrive { setup_margin hold_margin with_slew max_um ps_per_um gain_ps i
           incr sx $mx
           incr sy $my
         }
-        set inst_name "redrive_inv_$made"
+        # a later pass of the round counts from 0 again
+        set serial $made
+        while { [$block findInst "redrive_inv_$serial"] ne "NULL" } {
+          incr serial
+        }
+        set inst_name "redrive_inv_$serial"
         set inv [odb::dbInst_create $block $inverter_master $inst_name]
         if { $inv eq "NULL" } {
           error "redrive: could not make $inst_name"

@@ -128,14 +128,42 @@ if { [eco_env ECO_GATE_SKEW 0] } {
   eco_figures rr_after_gate_skew
 }
 
+# The data slew limit of the constraints, read from their text, and with ECO_RR_SLEW_MARGIN_PS a
+# tighter one for the re-driving and the buffers of this round: the final report's extraction and
+# sign-off read some pins 0.2 to 4 ps slower than this round's estimate does (run R19: three flop
+# inputs 0.2 to 1.3 ps over that this round's reading had under the limit). The constraints' limit
+# is set again before the round's figures.
+proc eco_rr_slew_limit { } {
+  set sdc $::env(RESULTS_DIR)/5_route.sdc
+  set in [open $sdc]
+  set text [read $in]
+  close $in
+  if { ![regexp {\nset_max_transition ([0-9.]+) \[current_design\]} $text -> limit] } {
+    error "eco: no design slew limit (set_max_transition ... \[current_design\]) in $sdc"
+  }
+  return $limit
+}
+set slew_limit [eco_rr_slew_limit]
+set slew_target [expr { $slew_limit - [eco_env ECO_RR_SLEW_MARGIN_PS 0] }]
+if { $slew_target < $slew_limit } {
+  set_max_transition $slew_target [current_design]
+  puts "eco: round rr aims at a data slew of $slew_target ps (limit $slew_limit ps):\
+    [sta::max_slew_violation_count] pins over it"
+}
+
 # Loads re-driven from a nearer point of their own repeater tree (eco_redrive.tcl): the setup
 # endpoints short of ECO_SETUP_MARGIN and, with ECO_REDRIVE_SLEW = 1, the loads over the slew limit.
+# A later pass takes the endpoints that the earlier moves left short (in run R18 bank 7's other port
+# gates, at the end of the tree that the first moves had loaded).
 if { [eco_env ECO_REDRIVE 0] } {
-  eco_redrive [eco_env ECO_SETUP_MARGIN 5] [eco_env ECO_HOLD_MARGIN 3] [eco_env ECO_REDRIVE_SLEW 1] \
-    [eco_env ECO_REDRIVE_MAX_UM 60] [eco_env ECO_REDRIVE_PS_PER_UM 0.5] [eco_env ECO_REDRIVE_GAIN_PS 20] \
-    [eco_env ECO_REDRIVE_INVERTER INVx3_ASAP7_75t_SL] [eco_env ECO_REDRIVE_INVERTER_PS 15] \
-    $::env(REPORTS_DIR)/6_0_eco_rr_redrive.rpt
-  eco_figures rr_after_redrive
+  for { set pass 1 } { $pass <= [eco_env ECO_REDRIVE_PASSES 1] } { incr pass } {
+    set suffix [expr { $pass == 1 ? "" : "_$pass" }]
+    eco_redrive [eco_env ECO_SETUP_MARGIN 5] [eco_env ECO_HOLD_MARGIN 3] [eco_env ECO_REDRIVE_SLEW 1] \
+      [eco_env ECO_REDRIVE_MAX_UM 60] [eco_env ECO_REDRIVE_PS_PER_UM 0.5] [eco_env ECO_REDRIVE_GAIN_PS 20] \
+      [eco_env ECO_REDRIVE_INVERTER INVx3_ASAP7_75t_SL] [eco_env ECO_REDRIVE_INVERTER_PS 15] \
+      $::env(REPORTS_DIR)/6_0_eco_rr_redrive$suffix.rpt
+    eco_figures rr_after_redrive$suffix
+  }
 }
 
 # With ECO_RR_REPAIR = 0 and ECO_REDRIVE = 0 the round changes no cell and only the V1 corner mend
@@ -161,9 +189,25 @@ if { [eco_env ECO_RR_REPAIR 1] } {
     detour_buffer detour_wire_graph $::env(REPORTS_DIR)/6_0_eco_rr_slew.rpt [eco_env ECO_DETOUR_MIN_UM 80] \
       [eco_env ECO_DETOUR_RATIO 1.5] [eco_env ECO_DETOUR_SEGMENT_UM 60] [eco_env ECO_DETOUR_BUFFER BUFx4f_ASAP7_75t_L] \
       eco_detour [eco_env ECO_DETOUR_SETUP_FLOOR 30]
+    # With ECO_RR_LONG_MIN_UM above 0, loads still over the slew limit whose routed path is at
+    # least that long take buffers along it too, detoured or not (in run R20 this round left six
+    # such pins, on paths under its detour bounds)
+    if { [eco_env ECO_RR_LONG_MIN_UM 0] > 0 } {
+      detour_buffer detour_wire_graph $::env(REPORTS_DIR)/6_0_eco_rr_slew_long.rpt \
+        [eco_env ECO_RR_LONG_MIN_UM 0] 0 [eco_env ECO_RR_LONG_SEGMENT_UM 25] \
+        [eco_env ECO_DETOUR_BUFFER BUFx4f_ASAP7_75t_L] eco_long [eco_env ECO_DETOUR_SETUP_FLOOR 30]
+    }
     eco_figures rr_after_detour
   }
   puts "eco: round rr without repair (ECO_RR_REPAIR = 0)"
+}
+if { $slew_target < $slew_limit } {
+  puts "eco: round rr after its changes: [sta::max_slew_violation_count] pins over $slew_target ps"
+  set_max_transition $slew_limit [current_design]
+  eco_figures rr_at_the_limit
+}
+dict for {pin_name slew} [detour_slew_loads $::env(REPORTS_DIR)/6_0_eco_rr_slew_left.rpt] {
+  puts "eco: round rr leaves $pin_name at $slew ps, over the limit"
 }
 
 # only the new and resized cells move
