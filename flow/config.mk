@@ -256,6 +256,7 @@ export ECO_RR_REPAIR = 0
 # repeaters left without loads.
 export ECO_REDRIVE = 1
 export ECO_REDRIVE_SLEW = 1
+export ECO_REDRIVE_PASSES = 2
 export ECO_REDRIVE_MAX_UM = 60
 export ECO_REDRIVE_PS_PER_UM = 0.5
 export ECO_REDRIVE_GAIN_PS = 20
@@ -328,6 +329,7 @@ export ECO_DETOUR_BUFFER = BUFx4f_ASAP7_75t_SL
 # placement named in DRT-1231, whose nets the first route try drops (see eco.tcl).
 export ECO_RR_SLEW_MARGIN_PS = 4
 export ECO_RR_LONG_MIN_UM = 30
+export ECO_RR_LONG_SEGMENT_UM = 25
 export ECO_RR_DROP_SEED = eco_drop_seed.txt
 export ECO_NEIGHBOUR_NETS = 0
 export ECO_NEIGHBOUR_UM = 1.0
