@@ -327,6 +327,9 @@ export ECO_DETOUR_BUFFER = BUFx4f_ASAP7_75t_SL
 # long takes buffers along it, detoured or not (run R20's round left 6 pins on paths under the
 # detour bounds). ECO_RR_DROP_SEED names the file of pins that earlier ECO routes of this
 # placement named in DRT-1231, whose nets the first route try drops (see eco.tcl).
+# ECO_RR_ROUNDS rerouting rounds, each from an extraction of the last one's route (see eco.tcl);
+# the first round reads the nets that it changes without wires, so its own figures are optimistic.
+export ECO_RR_ROUNDS = 2
 export ECO_RR_SLEW_MARGIN_PS = 4
 export ECO_RR_LONG_MIN_UM = 30
 export ECO_RR_LONG_SEGMENT_UM = 25

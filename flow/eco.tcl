@@ -307,10 +307,16 @@ proc eco_round_vt { round } {
   }
 }
 
-set_propagated_clock [all_clocks]
-eco_extract 0
-eco_figures 0
-eco_round_vt 1
+# ECO_RR_FIRST_ROUND above 1, a test of the stage: the Vt round and the rerouting rounds before
+# that one are left out, and the first round run starts from the routed database that the last
+# one left out saved (6_0_eco_rr*_final.odb)
+set first_round [eco_env ECO_RR_FIRST_ROUND 1]
+if { $first_round == 1 } {
+  set_propagated_clock [all_clocks]
+  eco_extract 0
+  eco_figures 0
+  eco_round_vt 1
+}
 # 6_1_fill.odb is now the routed database with the swaps (eco_round_vt); this session's copy has
 # lost the wires of the swapped cells' nets and is not written
 
@@ -345,53 +351,54 @@ proc eco_child { script log } {
   return [expr { !$failed }]
 }
 
-if { [eco_env ECO_REROUTE 0] } {
-  set log $::env(LOG_DIR)/6_0_eco_rr.log
-  # the round's input has the wires of round 0's extraction (a Vt swap moves none)
-  set ::env(ECO_RR_SPEF) [eco_env ECO_SPEF_0 $::env(RESULTS_DIR)/6_0_eco_0.spef]
-  set ::env(ECO_RR_PLACED) 6_0_eco_rr_placed.odb
-  puts "eco: rerouting round in a process of its own, log $log"
+# ECO_RR_ROUNDS rerouting rounds, each on the last one's routed database. The round works with
+# the extraction of its input on every net that it leaves and with no wire on the nets that it
+# makes or changes, so that its own reading is optimistic there: in run R21 the first round read
+# setup +1.9 ps and no slew miss, and sign-off read -12.6 ps (the enables of bank 7's port gates,
+# behind the loads that the round had hung on their tree) and 9 slew misses, 4 of them on nets
+# the round had changed. A second round starts from an extraction of the first one's route
+# (eco_extract.tcl, a process of its own, since an extraction in a session that routes in detail
+# made millions of markers in runs R13 and R15).
+proc eco_rr_round { round seed } {
+  set tag [expr { $round == 1 ? "rr" : "rr$round" }]
+  set log $::env(LOG_DIR)/6_0_eco_$tag.log
+  if { $round == 1 } {
+    # the round's input has the wires of round 0's extraction (a Vt swap moves none)
+    set ::env(ECO_RR_SPEF) [eco_env ECO_SPEF_0 $::env(RESULTS_DIR)/6_0_eco_0.spef]
+  } else {
+    set last [expr { $round == 2 ? "rr" : "rr[expr { $round - 1 }]" }]
+    set input_odb 6_0_eco_${last}_final.odb
+    if { ![file exists $::env(RESULTS_DIR)/$input_odb] } {
+      error "eco: round $tag needs the last round's routed database $input_odb"
+    }
+    set ::env(ECO_EXTRACT_IN) $input_odb
+    set ::env(ECO_EXTRACT_OUT) $::env(RESULTS_DIR)/6_0_eco_${tag}.spef
+    set extract_log $::env(LOG_DIR)/6_0_eco_${tag}_extract.log
+    puts "eco: round $tag extraction of the last round's route, log $extract_log"
+    if { ![eco_child eco_extract.tcl $extract_log] || ![file exists $::env(ECO_EXTRACT_OUT)] } {
+      error "eco: the extraction for round $tag failed"
+    }
+    set ::env(ECO_RR_SPEF) $::env(ECO_EXTRACT_OUT)
+  }
+  set ::env(ECO_RR_IN) [expr { $round == 1 ? "6_1_fill.odb" : $input_odb }]
+  set ::env(ECO_RR_TAG) $tag
+  set ::env(ECO_RR_PLACED) 6_0_eco_${tag}_placed.odb
+  puts "eco: rerouting round $tag in a process of its own, log $log"
   if { ![eco_child eco_reroute.tcl $log] } {
-    error "eco: the rerouting round failed"
+    error "eco: the rerouting round $tag failed"
   }
   set text [exec grep "^eco: " $log]
   puts $text
   if { ![regexp {eco: round rr placed and globally routed} $text] } {
-    error "eco: the rerouting round wrote no database"
+    error "eco: the rerouting round $tag wrote no database"
   }
   # the detailed route: a process per pass and per try (eco_route.tcl)
   set input $::env(ECO_RR_PLACED)
   set written 0
-  # ECO_RR_DROP_SEED: a file in the flow folder with a pin a line (database names), pins that
-  # earlier routes of this placement named in DRT-1231; the first try of each pass drops their
-  # nets' wires at once, instead of stopping on them (about 10 to 20 minutes a try in runs R19 and
-  # R20). A seed pin that the database does not hold is left out.
-  set seed {}
-  set seed_names {}
-  if { [eco_env ECO_RR_DROP_SEED ""] ne "" } {
-    set in [open [file join $::env(FLOW_DIR) $::env(ECO_RR_DROP_SEED)]]
-    while { [gets $in line] >= 0 } {
-      set line [string trim $line]
-      if { $line ne "" && ![string match #* $line] } {
-        lappend seed_names $line
-      }
-    }
-    close $in
-  }
-  foreach pin_name $seed_names {
-    set slash [string last / $pin_name]
-    set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
-    if { $slash < 0 || $inst eq "NULL" || [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] eq "NULL" } {
-      puts "eco: seed pin $pin_name is not in the database, left out"
-      continue
-    }
-    lappend seed $pin_name
-  }
-  puts "eco: [llength $seed] seed pins for the route's drop list"
   for { set pass 1 } { $pass <= [eco_env ECO_V1_PASSES 2] && !$written } { incr pass } {
     set drops $seed
     for { set try 0 } { 1 } { incr try } {
-      set drop_file $::env(RESULTS_DIR)/6_0_eco_rr_drop_${pass}.txt
+      set drop_file $::env(RESULTS_DIR)/6_0_eco_${tag}_drop_${pass}.txt
       set out [open $drop_file w]
       foreach pin $drops {
         puts $out $pin
@@ -399,9 +406,9 @@ if { [eco_env ECO_REROUTE 0] } {
       close $out
       set ::env(ECO_RR_PASS) $pass
       set ::env(ECO_RR_ROUTE_IN) $input
-      set ::env(ECO_RR_ROUTE_OUT) 6_0_eco_rr_routed_${pass}.odb
+      set ::env(ECO_RR_ROUTE_OUT) 6_0_eco_${tag}_routed_${pass}.odb
       set ::env(ECO_RR_DROP_PINS) $drop_file
-      set route_log $::env(LOG_DIR)/6_0_eco_rr_route_${pass}_${try}.log
+      set route_log $::env(LOG_DIR)/6_0_eco_${tag}_route_${pass}_${try}.log
       puts "eco: route pass $pass try $try, log $route_log, [llength $drops] DRT-1231 pins' nets dropped"
       set ok [eco_child eco_route.tcl $route_log]
       if { [catch { exec grep -a "^eco: route" $route_log } text] } {
@@ -435,6 +442,39 @@ if { [eco_env ECO_REROUTE 0] } {
     }
   }
   if { !$written } {
-    error "eco: the rerouting round's route wrote no final database"
+    error "eco: the rerouting round $tag's route wrote no final database"
+  }
+  file copy -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_0_eco_${tag}_final.odb
+}
+
+if { [eco_env ECO_REROUTE 0] } {
+  # ECO_RR_DROP_SEED: a file in the flow folder with a pin a line (database names), pins that
+  # earlier routes of this placement named in DRT-1231; the first try of each pass drops their
+  # nets' wires at once, instead of stopping on them (about 10 to 20 minutes a try in runs R19 and
+  # R20). A seed pin that the database does not hold is left out.
+  set seed {}
+  set seed_names {}
+  if { [eco_env ECO_RR_DROP_SEED ""] ne "" } {
+    set in [open [file join $::env(FLOW_DIR) $::env(ECO_RR_DROP_SEED)]]
+    while { [gets $in line] >= 0 } {
+      set line [string trim $line]
+      if { $line ne "" && ![string match #* $line] } {
+        lappend seed_names $line
+      }
+    }
+    close $in
+  }
+  foreach pin_name $seed_names {
+    set slash [string last / $pin_name]
+    set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
+    if { $slash < 0 || $inst eq "NULL" || [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] eq "NULL" } {
+      puts "eco: seed pin $pin_name is not in the database, left out"
+      continue
+    }
+    lappend seed $pin_name
+  }
+  puts "eco: [llength $seed] seed pins for the route's drop list"
+  for { set round $first_round } { $round <= [eco_env ECO_RR_ROUNDS 1] } { incr round } {
+    eco_rr_round $round $seed
   }
 }

@@ -124,7 +124,7 @@ slvt_allow
 # the extraction's timing, before any other change of this round.
 if { [eco_env ECO_GATE_SKEW 0] } {
   eco_gate_skew [eco_env ECO_GATE_SKEW_MARGIN 20] [eco_env ECO_HOLD_MARGIN 3] \
-    [eco_env ECO_GATE_SKEW_BUFFER BUFx2_ASAP7_75t_R] $::env(REPORTS_DIR)/6_0_eco_rr_gate_skew.rpt
+    [eco_env ECO_GATE_SKEW_BUFFER BUFx2_ASAP7_75t_R] $::env(REPORTS_DIR)/6_0_eco_[eco_env ECO_RR_TAG rr]_gate_skew.rpt
   eco_figures rr_after_gate_skew
 }
 
@@ -158,10 +158,11 @@ if { $slew_target < $slew_limit } {
 if { [eco_env ECO_REDRIVE 0] } {
   for { set pass 1 } { $pass <= [eco_env ECO_REDRIVE_PASSES 1] } { incr pass } {
     set suffix [expr { $pass == 1 ? "" : "_$pass" }]
-    eco_redrive [eco_env ECO_SETUP_MARGIN 5] [eco_env ECO_HOLD_MARGIN 3] [eco_env ECO_REDRIVE_SLEW 1] \
+    eco_redrive [eco_env ECO_REDRIVE_SETUP_MARGIN [eco_env ECO_SETUP_MARGIN 5]] [eco_env ECO_HOLD_MARGIN 3] \
+      [eco_env ECO_REDRIVE_SLEW 1] \
       [eco_env ECO_REDRIVE_MAX_UM 60] [eco_env ECO_REDRIVE_PS_PER_UM 0.5] [eco_env ECO_REDRIVE_GAIN_PS 20] \
       [eco_env ECO_REDRIVE_INVERTER INVx3_ASAP7_75t_SL] [eco_env ECO_REDRIVE_INVERTER_PS 15] \
-      $::env(REPORTS_DIR)/6_0_eco_rr_redrive$suffix.rpt
+      $::env(REPORTS_DIR)/6_0_eco_[eco_env ECO_RR_TAG rr]_redrive$suffix.rpt
     eco_figures rr_after_redrive$suffix
   }
 }
@@ -170,7 +171,7 @@ if { [eco_env ECO_REDRIVE 0] } {
 # routes (eco_route.tcl).
 if { [eco_env ECO_RR_REPAIR 1] } {
   # detoured nets over the slew limit: buffers along their routed paths (detour_lib.tcl)
-  detour_buffer detour_wire_graph $::env(REPORTS_DIR)/6_0_eco_rr_slew.rpt [eco_env ECO_DETOUR_MIN_UM 80] \
+  detour_buffer detour_wire_graph $::env(REPORTS_DIR)/6_0_eco_[eco_env ECO_RR_TAG rr]_slew.rpt [eco_env ECO_DETOUR_MIN_UM 80] \
     [eco_env ECO_DETOUR_RATIO 1.5] [eco_env ECO_DETOUR_SEGMENT_UM 60] [eco_env ECO_DETOUR_BUFFER BUFx4f_ASAP7_75t_L] \
     eco_detour
   unset_case_analysis [get_ports scan_mode]
@@ -186,14 +187,14 @@ if { [eco_env ECO_RR_REPAIR 1] } {
   # With ECO_RR_DETOUR = 1 the detoured nets over the slew limit still take their buffers along
   # the routed path, with no repair after them.
   if { [eco_env ECO_RR_DETOUR 0] } {
-    detour_buffer detour_wire_graph $::env(REPORTS_DIR)/6_0_eco_rr_slew.rpt [eco_env ECO_DETOUR_MIN_UM 80] \
+    detour_buffer detour_wire_graph $::env(REPORTS_DIR)/6_0_eco_[eco_env ECO_RR_TAG rr]_slew.rpt [eco_env ECO_DETOUR_MIN_UM 80] \
       [eco_env ECO_DETOUR_RATIO 1.5] [eco_env ECO_DETOUR_SEGMENT_UM 60] [eco_env ECO_DETOUR_BUFFER BUFx4f_ASAP7_75t_L] \
       eco_detour [eco_env ECO_DETOUR_SETUP_FLOOR 30]
     # With ECO_RR_LONG_MIN_UM above 0, loads still over the slew limit whose routed path is at
     # least that long take buffers along it too, detoured or not (in run R20 this round left six
     # such pins, on paths under its detour bounds)
     if { [eco_env ECO_RR_LONG_MIN_UM 0] > 0 } {
-      detour_buffer detour_wire_graph $::env(REPORTS_DIR)/6_0_eco_rr_slew_long.rpt \
+      detour_buffer detour_wire_graph $::env(REPORTS_DIR)/6_0_eco_[eco_env ECO_RR_TAG rr]_slew_long.rpt \
         [eco_env ECO_RR_LONG_MIN_UM 0] 0 [eco_env ECO_RR_LONG_SEGMENT_UM 25] \
         [eco_env ECO_DETOUR_BUFFER BUFx4f_ASAP7_75t_L] eco_long [eco_env ECO_DETOUR_SETUP_FLOOR 30]
     }
@@ -206,7 +207,7 @@ if { $slew_target < $slew_limit } {
   set_max_transition $slew_limit [current_design]
   eco_figures rr_at_the_limit
 }
-dict for {pin_name slew} [detour_slew_loads $::env(REPORTS_DIR)/6_0_eco_rr_slew_left.rpt] {
+dict for {pin_name slew} [detour_slew_loads $::env(REPORTS_DIR)/6_0_eco_[eco_env ECO_RR_TAG rr]_slew_left.rpt] {
   puts "eco: round rr leaves $pin_name at $slew ps, over the limit"
 }
 

@@ -84,8 +84,8 @@ if { $unguided > 0 } {
 if { $open == 0 } {
   puts "eco: route pass $pass: no net to route"
 } else {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_rr_drc_$pass.rpt \
-    -output_maze $::env(RESULTS_DIR)/6_0_eco_rr_maze.log \
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_[eco_env ECO_RR_TAG rr]_drc_$pass.rpt \
+    -output_maze $::env(RESULTS_DIR)/6_0_eco_[eco_env ECO_RR_TAG rr]_maze.log \
     -droute_end_iter [eco_env ECO_ROUTE_END_ITERATION 19] -verbose 1
 }
 v1_corner_unblock $obstructions
