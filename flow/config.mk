@@ -257,6 +257,8 @@ export ECO_RR_REPAIR = 0
 export ECO_REDRIVE = 1
 export ECO_REDRIVE_SLEW = 1
 export ECO_REDRIVE_PASSES = 2
+export ECO_REDRIVE_PATHS = 1
+export ECO_REDRIVE_PATHS_FROM_ROUND = 2
 export ECO_REDRIVE_MAX_UM = 60
 export ECO_REDRIVE_PS_PER_UM = 0.5
 export ECO_REDRIVE_GAIN_PS = 20
@@ -329,7 +331,9 @@ export ECO_DETOUR_BUFFER = BUFx4f_ASAP7_75t_SL
 # placement named in DRT-1231, whose nets the first route try drops (see eco.tcl).
 # ECO_RR_ROUNDS rerouting rounds, each from an extraction of the last one's route (see eco.tcl);
 # the first round reads the nets that it changes without wires, so its own figures are optimistic.
-export ECO_RR_ROUNDS = 2
+# A later round re-drives every load along the worst paths (ECO_REDRIVE_PATHS) and stops the
+# stage where its input meets every timing and slew limit already.
+export ECO_RR_ROUNDS = 3
 export ECO_RR_SLEW_MARGIN_PS = 4
 export ECO_RR_LONG_MIN_UM = 30
 export ECO_RR_LONG_SEGMENT_UM = 25

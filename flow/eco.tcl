@@ -381,7 +381,9 @@ proc eco_rr_round { round seed } {
     set ::env(ECO_RR_SPEF) $::env(ECO_EXTRACT_OUT)
   }
   set ::env(ECO_RR_IN) [expr { $round == 1 ? "6_1_fill.odb" : $input_odb }]
+  set ::env(ECO_RR_SKIP_IF_CLEAN) [expr { $round > 1 }]
   set ::env(ECO_RR_TAG) $tag
+  set ::env(ECO_RR_ROUND) $round
   set ::env(ECO_RR_PLACED) 6_0_eco_${tag}_placed.odb
   puts "eco: rerouting round $tag in a process of its own, log $log"
   if { ![eco_child eco_reroute.tcl $log] } {
@@ -389,6 +391,11 @@ proc eco_rr_round { round seed } {
   }
   set text [exec grep "^eco: " $log]
   puts $text
+  if { [regexp {eco: round rr input is clean} $text] } {
+    file copy -force $::env(RESULTS_DIR)/$input_odb $::env(RESULTS_DIR)/6_1_fill.odb
+    puts "eco: round $tag left out, $input_odb is the stage's result"
+    return 0
+  }
   if { ![regexp {eco: round rr placed and globally routed} $text] } {
     error "eco: the rerouting round $tag wrote no database"
   }
@@ -445,6 +452,7 @@ proc eco_rr_round { round seed } {
     error "eco: the rerouting round $tag's route wrote no final database"
   }
   file copy -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_0_eco_${tag}_final.odb
+  return 1
 }
 
 if { [eco_env ECO_REROUTE 0] } {
@@ -475,6 +483,8 @@ if { [eco_env ECO_REROUTE 0] } {
   }
   puts "eco: [llength $seed] seed pins for the route's drop list"
   for { set round $first_round } { $round <= [eco_env ECO_RR_ROUNDS 1] } { incr round } {
-    eco_rr_round $round $seed
+    if { ![eco_rr_round $round $seed] } {
+      break
+    }
   }
 }

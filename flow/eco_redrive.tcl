@@ -197,8 +197,11 @@ proc redrive_early { pin } {
   return [expr { min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall]) }]
 }
 
-# the load pins of the setup endpoints short of margin (ps)
-proc redrive_setup_targets { margin } {
+# the load pins of the setup endpoints short of margin (ps), and with paths set every load pin
+# along their worst paths, so that a buffer chain that runs away and back is cut short where a
+# point of its tree stands nearer (in run R21 the worst path left u_regs.rd_addr[8] through twelve
+# buffers, 380 ps, before its decode gate)
+proc redrive_setup_targets { margin { paths 0 } } {
   set pins {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
                       -slack_max $margin] {
@@ -207,6 +210,22 @@ proc redrive_setup_targets { margin } {
       continue
     }
     lappend pins [get_full_name $pin]
+    if { !$paths } {
+      continue
+    }
+    # from the endpoint back to the launching register's clock pin
+    foreach path_pin [[$path_end path] pins] {
+      set inst [$path_pin instance]
+      if { $inst eq "NULL" || [$inst liberty_cell] eq "NULL" } {
+        break
+      }
+      if { [$path_pin is_load] && [string match */CLK [get_full_name $path_pin]] } {
+        break
+      }
+      if { [$path_pin is_load] && ![$path_pin is_top_level_port] } {
+        lappend pins [get_full_name $path_pin]
+      }
+    }
   }
   return [lsort -unique $pins]
 }
@@ -219,10 +238,11 @@ proc redrive_inv_term { inst name } {
   return $term
 }
 
-proc eco_redrive { setup_margin hold_margin with_slew max_um ps_per_um gain_ps inverter inverter_ps report } {
+proc eco_redrive { setup_margin hold_margin with_slew max_um ps_per_um gain_ps inverter inverter_ps report \
+  { paths 0 } } {
   set out [open $report w]
   set targets [dict create]
-  foreach name [redrive_setup_targets $setup_margin] {
+  foreach name [redrive_setup_targets $setup_margin $paths] {
     dict set targets $name setup
   }
   set setup_count [dict size $targets]

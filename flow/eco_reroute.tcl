@@ -39,7 +39,14 @@ if { [eco_env ECO_RR_SPEF ""] eq "" || ![file exists $::env(ECO_RR_SPEF)] } {
 foreach corner [eco_corners] {
   read_spef -corner $corner $::env(ECO_RR_SPEF)
 }
-eco_figures rr_start
+lassign [eco_figures rr_start] start_setup start_hold start_slews start_caps
+# a later round whose input already meets setup, hold and the slew and capacitance limits in its
+# extraction changes nothing
+if { [eco_env ECO_RR_SKIP_IF_CLEAN 0] && $start_setup >= 0 && $start_hold >= 0 && $start_slews == 0 \
+  && $start_caps == 0 } {
+  puts "eco: round rr input is clean, nothing changed"
+  exit
+}
 
 # the signal nets (not clock nets) of the cells beside each new or moved cell
 proc eco_rr_neighbour_nets { before margin } {
@@ -162,7 +169,8 @@ if { [eco_env ECO_REDRIVE 0] } {
       [eco_env ECO_REDRIVE_SLEW 1] \
       [eco_env ECO_REDRIVE_MAX_UM 60] [eco_env ECO_REDRIVE_PS_PER_UM 0.5] [eco_env ECO_REDRIVE_GAIN_PS 20] \
       [eco_env ECO_REDRIVE_INVERTER INVx3_ASAP7_75t_SL] [eco_env ECO_REDRIVE_INVERTER_PS 15] \
-      $::env(REPORTS_DIR)/6_0_eco_[eco_env ECO_RR_TAG rr]_redrive$suffix.rpt
+      $::env(REPORTS_DIR)/6_0_eco_[eco_env ECO_RR_TAG rr]_redrive$suffix.rpt \
+      [expr { [eco_env ECO_REDRIVE_PATHS 0] && [eco_env ECO_RR_ROUND 1] >= [eco_env ECO_REDRIVE_PATHS_FROM_ROUND 1] }]
     eco_figures rr_after_redrive$suffix
   }
 }
