@@ -300,3 +300,14 @@ estimates.
      - 128,776
      - not read
      - ``r20_detour_floor.rst``
+   * - R21
+     - R17's routed database; the ECO of ``2feac65`` (one rerouting round aiming 4 ps under the slew limit, buffers along long paths too, DRT-1231 seed pins)
+     - GDS; sign-off (``--record`` from ``113f3ea``): SIGNOFF FAIL (26 passed; failed: slack, electrical with 9 / 1 / 0 slew pins at SS / TT / FF)
+     - +1.9 in the round's reading; -12.6 sign-off (12 endpoints)
+     - -0.080 sign-off
+     - +3.1 sign-off (FF)
+     - as R17
+     - the round's route: 4,680 markers after the first pass, none after the 4th iteration, one try; sign-off drc and routing pass
+     - 128,763
+     - 54.87% routed
+     - ``r21_slew_aim.rst``
