@@ -257,7 +257,11 @@ export ECO_RR_REPAIR = 0
 export ECO_REDRIVE = 1
 export ECO_REDRIVE_SLEW = 1
 export ECO_REDRIVE_PASSES = 2
-export ECO_REDRIVE_PATHS = 1
+# Re-driving every load along the worst paths (ECO_REDRIVE_PATHS = 1, from the second round) took
+# run R23's setup from -12.6 to -74.1 ps and its slew misses from 9 to 36 in the next extraction,
+# whatever the round's own reading (+5.1 ps, none): the new wires of up to 60 um cost far more than
+# the 0.5 ps a um of the estimate. It is off.
+export ECO_REDRIVE_PATHS = 0
 export ECO_REDRIVE_PATHS_FROM_ROUND = 2
 export ECO_REDRIVE_MAX_UM = 60
 export ECO_REDRIVE_PS_PER_UM = 0.5
@@ -331,9 +335,17 @@ export ECO_DETOUR_BUFFER = BUFx4f_ASAP7_75t_SL
 # placement named in DRT-1231, whose nets the first route try drops (see eco.tcl).
 # ECO_RR_ROUNDS rerouting rounds, each from an extraction of the last one's route (see eco.tcl);
 # the first round reads the nets that it changes without wires, so its own figures are optimistic.
-# A later round re-drives every load along the worst paths (ECO_REDRIVE_PATHS) and stops the
-# stage where its input meets every timing and slew limit already.
-export ECO_RR_ROUNDS = 3
+# A later round stops the stage where its input meets every timing and slew limit already.
+export ECO_RR_ROUNDS = 2
+# Useful skew by Vt in the second round: on run R21's sign-off extraction the enables of Gram bank
+# 7's port clock gates missed setup by up to 12.6 ps at SS (u_cell_3 to u_cell_12); the gates' clock
+# buffers core_clk_tree_s4_r1011_l8 (u_cell_4 to u_cell_8), core_clk_tree_s4_r1101_l4 (u_cell_9,
+# u_cell_10) and core_clk_tree_s4_r1101_l5 (u_cell_11, u_cell_12) taken one at a time from SLVT to
+# RVT delayed those gates by about 10 ps, left the worst setup elsewhere unchanged and the worst
+# hold at FF at 0.76, 2.79 and 2.00 ps (3.13 before). The buffer of u_cell_3
+# (core_clk_tree_s4_r1011_l7) gained nothing and stays.
+export ECO_CLOCK_VT = core_clk_tree_s4_r1011_l8:R core_clk_tree_s4_r1101_l4:R core_clk_tree_s4_r1101_l5:R
+export ECO_CLOCK_VT_ROUND = 2
 export ECO_RR_SLEW_MARGIN_PS = 4
 export ECO_RR_LONG_MIN_UM = 30
 export ECO_RR_LONG_SEGMENT_UM = 25

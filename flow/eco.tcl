@@ -45,19 +45,6 @@ proc eco_extract { round } {
   file delete -force $::env(DESIGN_NAME).totCap
 }
 
-# The same cell in another Vt (R, L or SL), or "" if the kit has none loaded.
-proc eco_vt_cell { lib_cell vt } {
-  set name [get_name $lib_cell]
-  if { ![regsub {_ASAP7_75t_(SL|L|R)$} $name "_ASAP7_75t_$vt" other] || $other eq $name } {
-    return ""
-  }
-  set cells [get_lib_cells -quiet */$other]
-  if { [llength $cells] == 0 } {
-    return ""
-  }
-  return [lindex $cells 0]
-}
-
 # whether the instance may change Vt here: not a macro, a clock tree cell or a clock gate
 proc eco_vt_free { inst } {
   # the database keeps bus brackets in instance names escaped, so the instance is mapped, not found

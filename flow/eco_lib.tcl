@@ -98,3 +98,16 @@ proc eco_touched_nets { before } {
   }
   return [dict values $touched]
 }
+
+# The same cell in another Vt (R, L or SL), or "" if the kit has none loaded.
+proc eco_vt_cell { lib_cell vt } {
+  set name [get_name $lib_cell]
+  if { ![regsub {_ASAP7_75t_(SL|L|R)$} $name "_ASAP7_75t_$vt" other] || $other eq $name } {
+    return ""
+  }
+  set cells [get_lib_cells -quiet */$other]
+  if { [llength $cells] == 0 } {
+    return ""
+  }
+  return [lindex $cells 0]
+}

@@ -162,7 +162,32 @@ if { $slew_target < $slew_limit } {
 # endpoints short of ECO_SETUP_MARGIN and, with ECO_REDRIVE_SLEW = 1, the loads over the slew limit.
 # A later pass takes the endpoints that the earlier moves left short (in run R18 bank 7's other port
 # gates, at the end of the tree that the first moves had loaded).
-if { [eco_env ECO_REDRIVE 0] } {
+# Useful skew by Vt on named clock buffers (ECO_CLOCK_VT, instance:Vt pairs) in round
+# ECO_CLOCK_VT_ROUND: the same footprint, so the buffer keeps its wires. The pairs are chosen from
+# a sign-off extraction of the last round's route, where the capture gates' enables miss setup
+# and every other path through the buffer's loads keeps its setup and hold (see config.mk).
+if { [eco_env ECO_RR_ROUND 1] == [eco_env ECO_CLOCK_VT_ROUND 0] } {
+  foreach pair [eco_env ECO_CLOCK_VT ""] {
+    lassign [split $pair :] name vt
+    set inst [sta::find_instance $name]
+    if { $inst eq "NULL" || $inst eq "" } {
+      error "eco: clock buffer $name of ECO_CLOCK_VT is not in the design"
+    }
+    set cell [eco_vt_cell [$inst liberty_cell] $vt]
+    if { $cell eq "" } {
+      error "eco: no $vt cell for $name ([get_name [$inst liberty_cell]])"
+    }
+    puts "eco: round rr clock buffer $name from [get_name [$inst liberty_cell]] to [get_name $cell]"
+    # the tree's cells are dont_touch; the swap changes no pin or wire
+    set db_inst [sta::sta_to_db_inst $inst]
+    $db_inst setDoNotTouch 0
+    replace_cell $inst $cell
+    $db_inst setDoNotTouch 1
+  }
+  eco_figures rr_after_clock_vt
+}
+
+if { [eco_env ECO_REDRIVE 0] && [eco_env ECO_RR_ROUND 1] <= [eco_env ECO_REDRIVE_LAST_ROUND 99] } {
   for { set pass 1 } { $pass <= [eco_env ECO_REDRIVE_PASSES 1] } { incr pass } {
     set suffix [expr { $pass == 1 ? "" : "_$pass" }]
     eco_redrive [eco_env ECO_REDRIVE_SETUP_MARGIN [eco_env ECO_SETUP_MARGIN 5]] [eco_env ECO_HOLD_MARGIN 3] \
