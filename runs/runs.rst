@@ -311,3 +311,25 @@ estimates.
      - 128,763
      - 54.87% routed
      - ``r21_slew_aim.rst``
+   * - R22
+     - R21's ECO with the trunk nets' guides drawn again on M6 and M7 (``ECO_TRUNK_GUIDES=1`` on the command line)
+     - stopped before its detailed route (memory and time went to R23); not routed, no figure
+     - +1.9 in the round's reading
+     - not read
+     - not read
+     - as R17 (91 trunk nets with 770.6 um off M6 and M7 given new guides)
+     - not run
+     - 128,763
+     - not read
+     - this table
+   * - R23
+     - R21's ECO result; a second rerouting round of ``06ab841`` from R21's extraction, re-driving every load along the worst paths
+     - stopped in its third round; no final database, no sign-off run
+     - +5.1 in the second round's reading; -74.1 in the extraction of its route (36 slew pins)
+     - -1.084 (extraction)
+     - +3.1 (extraction, SS)
+     - as R17
+     - second round: 1,246 markers after the first pass, none after the 5th iteration
+     - 128,763
+     - not read
+     - ``r23_path_redrive.rst``
