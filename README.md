@@ -10,34 +10,56 @@ block, `fillet_bcc`, on ASAP7 at 900 MHz with 13 SRAM macros, built to a
 long-life grade (7% aging derate on top of OCV, 100 ps data and 60 ps clock
 transitions, SLVT capped at 25%).
 
-![Routed layout of run R19 (make picture, from the final report's image): supply straps olive over the signal routing of the core](doc/images/routed.png)
+![Routed layout of run R24 (make picture, from the final report's image): supply straps olive over the signal routing of the core](doc/images/routed.png)
 
 **State: not signed off.** The RTL is complete at full size and passes its
 bench, coverage and mutant bars. It was frozen at commit `59f54f2`, and the
 one change since (`30334a9`, the solve unit's final value registered) quotes
-a failing path. Run R19 is the run of record: its sign-off run (`signoff
-run --record` from `3d963c2`) read SIGNOFF FAIL with 26 checks passed, among
-them LVS, DRC beyond a stock block, routing, the clocks, `rtl`, power, IR
-drop (1.80%), and setup and hold in both modes at every corner (setup
-+1.8 ps at SS, hold +3.1 ps at FF). `slack` failed only on its pending row,
-which had no failure under it and is gone now. Data slew stays open: 15
-pins over 100 ps at SS (2 at TT, 1 at FF), worst 121.1 ps (record
-[runs/r19_detour_eco.rst](runs/r19_detour_eco.rst)). The own layout checks
+a failing path. Run R24 is the run of record: its sign-off run (`signoff
+run --record` from `e1ae7a6`) read SIGNOFF FAIL with 26 checks passed,
+among them LVS, DRC beyond a stock block, routing, the clocks, `rtl`,
+power, IR drop and hold in both modes at every corner. Two checks fail by
+small margins: setup at SS misses by 4.4 ps on six endpoints (TNS
+-17.2 ps; the enables of four Gram bank 7 port clock gates and two lane
+inputs) and one pin is 1.1 ps over the 100 ps data slew at SS (record
+[runs/r24_clock_vt.rst](runs/r24_clock_vt.rst)). The own layout checks
 still fail on clock slew, core skew, the trunk layers and utilization. The
-table gives R19's figures beside R17's, each from that run's sign-off
+table gives R24's figures beside R19's, each from that run's sign-off
 unless marked.
 
-Runs R18 and R19 ran the ECO again on R17's routed database. Its rerouting
+Runs R18 to R24 ran the ECO again on R17's routed database. Its rerouting
 round re-drives the loads of short setup endpoints and of slew misses from
-nearer points of their own buffer trees (`flow/eco_redrive.tcl`): in R17 the
-enables of the Gram banks' port clock gates came through buffer chains that
-run east and back, while points of the same tree stood 10 to 60 um from the
-gates, 200 to 290 ps earlier. R18 (re-driving alone) read setup -8.0 ps and
-55 slew pins in a partial sign-off run; R19 adds buffers along the detoured
-nets over the slew limit in the same round and read setup +1.8 ps and 15
-slew pins. R19's setup margin rests on its route: the path is R18's, whose
-`place67207` stage took 9.9 ps less in R19's route.
+nearer points of their own buffer trees (`flow/eco_redrive.tcl`) and puts
+buffers along detoured and long nets over the slew limit. The round reads
+the nets that it changes without wires, so its own figures are optimistic:
+R21's round read +1.9 ps and no slew miss, and sign-off read -12.6 ps and
+9 pins. From R23 on the stage repeats the round from an extraction of the
+last round's route (`ECO_RR_ROUNDS`, `flow/eco_extract.tcl`), and R24's
+second round also takes three clock buffers of bank 7's port gates to RVT
+for useful skew (`ECO_CLOCK_VT`). The setup misses come from the placement:
+the address decode for every bank stands at x = 236 to 250 um, beside the
+shared address multiplexer, 120 to 165 um from bank 7's gates.
 
+* Run R24: R21's ECO result and a second rerouting round of `38bbf61` from
+  an extraction of R21's route: three clock buffers to RVT, 26 loads
+  re-driven, 17 buffers on slew misses; setup -4.4 ps (6 endpoints) and
+  1 / 0 / 0 slew pins at SS / TT / FF in sign-off; record
+  [runs/r24_clock_vt.rst](runs/r24_clock_vt.rst).
+* Run R23: R21's ECO result and a second rerouting round from an
+  extraction of R21's route that re-drove every load along the worst paths
+  (`06ab841`): +5.1 ps and no slew miss in the round's own reading, -74.1 ps
+  and 36 slew pins in the next extraction; stopped, and path re-driving is
+  off; record [runs/r23_path_redrive.rst](runs/r23_path_redrive.rst).
+* Run R22: R21's ECO with the trunk nets' guides drawn again on M6 and M7;
+  stopped before its detailed route, so `flow/eco_trunk_guides.tcl` is
+  still not routed.
+* Run R21: R17's routed database and the ECO of `2feac65`: one rerouting
+  round working to 96 ps, with buffers along long paths as well as
+  detoured ones; sign-off (`--record` from `113f3ea`) read SIGNOFF FAIL
+  with 26 passed, setup -12.6 ps at SS on bank 7's port gate enables (the
+  round's own reading: +1.9 ps, since it reads the nets it changes without
+  wires) and 9 / 1 / 0 slew pins; record
+  [runs/r21_slew_aim.rst](runs/r21_slew_aim.rst).
 * Run R20: R19's ECO with the detour buffers reaching loads with 5 ps of
   setup slack and shorter detours (`9715346`; 6 slew misses left in the
   round's own reading); its route stopped three times on DRT-1231 (a
@@ -130,23 +152,21 @@ exception reasoned and every crossing listed, scan stitching, the floorplan,
 taps, macros and power grid, the clock structure (one gating level, local
 leaf gates, no delay chains, a spine of equal branches above them), a global
 route without overflow, detailed routing to no markers, DRC beyond a stock
-block and LVS, setup and hold in both modes at every corner (run R19), a buffer at
+block and LVS, hold in both modes at every corner (setup too in run R19), a buffer at
 every port, every cell's supply pins on their nets, IR drop under 2%, the
 hand-off view scripts with their read-back, and the integration notes.
 
-Open, each in `signoff/pending` with its figure (run R19 unless named):
-data slew (15 pins over 100 ps at SS, worst 121.1 ps: 8 on detoured nets
-with too little setup slack for the ECO's buffers, 4 on nets outside its
-path bounds, 3 flop inputs behind RVT drivers), clock slew (73.1 ps on 7
-first-level buffer inputs, own check), core skew (105.7 / 117.2 ps against
-80, own check), the trunk layers (703 um of clock wire off M6 and M7, own
-check), routed utilization (54.84% against 53%), the mean core latency
-against the tree's acceptance figure of 400 ps (432.1 ps at SS in
-sign-off), views of a passing layout, and three surviving mutants. Setup
-is met by 1.8 ps on the enable of a Gram bank 7 port clock gate; its cause
-is the placement (the address decode for every bank stands at x = 236 to
-250 um, beside the shared address multiplexer, 120 to 165 um from bank 7's
-gates).
+Open, each in `signoff/pending` with its figure (run R24 unless named):
+setup at SS (-4.4 ps on six endpoints; run R19 met it by 1.8 ps with the
+route of that run), data slew (one pin 1.1 ps over 100 ps at SS), clock
+slew (73.2 ps on 7 first-level buffer inputs, own check), core skew
+(105.98 / 117.34 ps against 80, own check), the trunk layers (704 um of
+clock wire off M6 and M7, own check), routed utilization (54.87% against
+53%), the mean core latency against the tree's acceptance figure of 400 ps
+(432.1 ps at SS in run R19's sign-off), views of a passing layout, and
+three surviving mutants. A make from a clean checkout has not been run
+since these runs: R17's placement and tree came from runs R12 to R15 with
+their own commits and thread counts, so such a make builds a new layout.
 The ECO's rerouting round (`flow/eco_reroute.tcl`, `flow/eco_route.tcl`)
 routes in a process of its own per try, which got past DRT-1231 in runs R16
 and R17, and runs with its repair off (`ECO_RR_REPAIR = 0`, from run R16):
@@ -154,11 +174,14 @@ it re-drives loads from nearer points of their own buffer trees
 (`flow/eco_redrive.tcl`), buffers the detoured nets over the slew limit
 (`ECO_RR_DETOUR = 1`) and mends the V1 corner pairs
 (`flow/v1_corner.tcl`); the buffers for the detoured nets are first placed
-at global route (`flow/grt_detours.tcl`, run R17). Two further ECO steps
-are written and off: useful skew at clock gates (`flow/eco_gate_skew.tcl`,
+at global route (`flow/grt_detours.tcl`, run R17). The round runs twice,
+the second time from an extraction of the first one's route. Three further
+ECO steps are written and off: re-driving every load along the worst paths
+(`ECO_REDRIVE_PATHS`, run R23: -74.1 ps in the next extraction), useful skew at clock gates (`flow/eco_gate_skew.tcl`,
 taken back wherever tried, since a buffer's delay cost hold behind the
 gates more than the enables gained) and the trunk nets' guides drawn again
-on M6 and M7 (`flow/eco_trunk_guides.tcl`, not routed yet).
+on M6 and M7 (`flow/eco_trunk_guides.tcl`, not routed yet: run R22 was
+stopped before its route).
 Found and not explained: with the SLVT LEF in the database through
 placement, two scan inputs (`u_regs.cfg_noise_floor[11]`,
 `u_regs.cfg_pivot_floor[25]`) come out unconstrained, so the flow adds SLVT
@@ -169,7 +192,8 @@ every detailed route of the ECO on this placement stopped with DRT-1231 on
 the same scan flop pin (`u_lane_array.g_lane[1].u_lane.piv_q[9]$_DFF_P_/SE`,
 a net that the round had not changed), even in R17's, which routed only
 three clock nets again; a new process with that net's wires dropped routes
-it.
+it, and from run R21 the first try drops the nets of the pins that earlier
+routes named (`flow/eco_drop_seed.txt`).
 
 ## Tools
 
