@@ -50,7 +50,7 @@ The flow's own extraction of the final database reads the same: bank 7's
 ``u_cell_3`` to ``u_cell_8`` now meet setup by 26 to 35 ps, while
 ``u_cell_9`` to ``u_cell_12`` (-2.9 to -4.4 ps), whose clock buffers went
 to RVT, and two lane inputs (``g_lane[0]`` ``lane_in[62]``, ``lane_in[58]``,
--1.6 and -0.95 ps) miss; hold at FF is +1.08 ps. The one slew pin is the
+-1.6 and -0.95 ps) miss. Sign-off read hold +1.1 ps at FF (R21: +3.1 ps), +8.8 ps at TT and +17.1 ps at SS, and 26 checks passed. The one slew pin is the
 input of a buffer that R21's round placed; this round's detour passes
 left it to the resizer (the reason for that pin was not read).
 

@@ -338,7 +338,7 @@ estimates.
      - GDS; sign-off (``--record`` from ``e1ae7a6``): SIGNOFF FAIL (26 passed; failed: slack, electrical with 1 / 0 / 0 slew pins at SS / TT / FF); run of record from here
      - -1.2 in the round's reading; -4.4 sign-off (6 endpoints)
      - -0.017 sign-off
-     - +1.1 at FF (flow's extraction)
+     - +1.1 sign-off (FF)
      - as R17, three clock buffers at RVT
      - the round's route: 328 markers after the first pass, none at the end, one try; sign-off drc and routing pass
      - 128,763

@@ -110,7 +110,7 @@ shared address multiplexer, 120 to 165 um from bank 7's gates.
 
 The run table is [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | R19 (R17's routed database, ECO of `da98df4`), sign-off (`--record` from `3d963c2`) unless marked | R17 (`3cad3bb` from the global route on R15's placement and tree, ECO of `789fbe8`), sign-off (`--record` from `80c8435`) unless marked | Where |
+| Target | Specification | R24 (R21's ECO result and a second rerouting round of `38bbf61`), sign-off (`--record` from `e1ae7a6`) unless marked | R19 (R17's routed database, ECO of `da98df4`), sign-off (`--record` from `3d963c2`) unless marked | Where |
 |---|---|---|---|---|
 | Beam cycles, four lanes | at most 536 | 536 | 536 | sign-off bench |
 | Solve cycles, four lanes | under 28,000 | 27,571 | 27,571 | sign-off bench |
@@ -119,30 +119,30 @@ The run table is [runs/runs.rst](runs/runs.rst).
 | Coverage, lines / branches | 90% / 90% | 98.6% / 97.3% | 98.6% / 97.3% | sign-off coverage |
 | Mutants, all / control | 85% / 70% | 93.3% / 95% | 93.3% / 95% | sign-off mutants |
 | Cells after synthesis, macros included | planned size as measured | 128,763 | 128,763 | sign-off size |
-| Mean core clock latency at SS | at most 400 ps (tree acceptance) | 432.1 ps sign-off (the tree is R15's) | 432.2 ps sign-off (the tree is R15's) | tree stage / sign-off clocks |
-| Core register latency at SS, own reading |  | 435.9 to 522.9 ps late (own, routed) | 435.9 to 523.0 ps late (own, routed) | `layout_checks` |
-| Clock pin slew | 60 ps at every pin of both trees, every corner | 53.4 ps sign-off (register clock pins); 73.1 ps at SS on 7 first-level buffer inputs (own) | 53.4 ps sign-off (register clock pins); 73.2 ps at SS on 7 first-level buffer inputs (own) | sign-off clocks / `layout_checks` |
-| Port register skew | within the command's bound | 11.3 ps (core func), 30.6 ps (core shift) | 11.3 ps (core func), 30.6 ps (core shift) | sign-off clocks |
-| Core skew at SS with derates, setup / hold | 80 ps | 105.7 / 117.2 ps (own); 79.0 ps sign-off figure | 105.5 / 117.3 ps (own); 79.1 ps sign-off figure | `layout_checks` / sign-off clocks |
-| Core reset pin bound, func SS | 0 | core_rst_n +27.1 ps, smp_rst_n +21.1 ps | core_rst_n +26.3 ps, smp_rst_n +21.1 ps | sign-off slack |
-| Setup, func SS / TT / FF | 0 | +1.8 / +68.3 / +91.5 ps (estimate: typical-only SRAM views) | -16.3 ps (6 endpoints, TNS -73.6 ps) / +68.3 / +91.5 ps (estimate: typical-only SRAM views) | sign-off slack |
-| Hold, func SS / TT / FF | 0 | +17.1 / +11.0 / +3.1 ps | +17.1 / +11.0 / +3.1 ps | sign-off slack |
-| Setup / hold, shift, worst corner | 0 | setup +474.3 / +686.6 / +803.6, hold +17.1 / +11.0 / +3.1 ps (SS / TT / FF) | setup +474.3 / +686.6 / +803.6, hold +17.1 / +11.0 / +3.1 ps (SS / TT / FF) | sign-off slack |
-| Data slew at SS / TT / FF | 100 ps | 15 / 2 / 1 pins over, worst 121.1 ps; every port buffered | 66 / 17 / 7 pins over, worst 126.3 ps; every port buffered | sign-off electrical |
-| Static IR drop at SS (estimate: typical-only SRAM models) | 2% | 1.80% (VSS 1.59%) | 1.80% (VSS 1.59%) | sign-off ir |
+| Mean core clock latency at SS | at most 400 ps (tree acceptance) | 432.5 ps sign-off (mean port register arrival; the tree is R15's, three buffers at RVT) | 432.1 ps sign-off (the tree is R15's) | tree stage / sign-off clocks |
+| Core register latency at SS, own reading |  | 435.9 to 523.1 ps late (own, routed) | 435.9 to 522.9 ps late (own, routed) | `layout_checks` |
+| Clock pin slew | 60 ps at every pin of both trees, every corner | 53.418 ps sign-off (register clock pins); 73.2 ps at SS on 7 first-level buffer inputs (own) | 53.4 ps sign-off (register clock pins); 73.1 ps at SS on 7 first-level buffer inputs (own) | sign-off clocks / `layout_checks` |
+| Port register skew | within the command's bound | 11.6 ps (core func), 30.9 ps (core shift) | 11.3 ps (core func), 30.6 ps (core shift) | sign-off clocks |
+| Core skew at SS with derates, setup / hold | 80 ps | 105.98 / 117.34 ps (own) | 105.7 / 117.2 ps (own); 79.0 ps sign-off figure | `layout_checks` / sign-off clocks |
+| Core reset pin bound, func SS | 0 | core_rst_n +26.5 ps, smp_rst_n +21.1 ps | core_rst_n +27.1 ps, smp_rst_n +21.1 ps | sign-off slack |
+| Setup, func SS / TT / FF | 0 | -4.4 ps (6 endpoints, TNS -17.2 ps) / +68.3 / +91.5 ps (estimate: typical-only SRAM views) | +1.8 / +68.3 / +91.5 ps (estimate: typical-only SRAM views) | sign-off slack |
+| Hold, func SS / TT / FF | 0 | +17.1 / +8.8 / +1.1 ps | +17.1 / +11.0 / +3.1 ps | sign-off slack |
+| Setup / hold, shift, worst corner | 0 | setup +474.3 / +686.6 / +803.6, hold +17.1 / +8.8 / +1.1 ps (SS / TT / FF) | setup +474.3 / +686.6 / +803.6, hold +17.1 / +11.0 / +3.1 ps (SS / TT / FF) | sign-off slack |
+| Data slew at SS / TT / FF | 100 ps | 1 / 0 / 0 pins over, worst 101.1 ps; every port buffered | 15 / 2 / 1 pins over, worst 121.1 ps; every port buffered | sign-off electrical |
+| Static IR drop at SS (estimate: typical-only SRAM models) | 2% | 1.7997% (VSS 1.5924%) | 1.80% (VSS 1.59%) | sign-off ir |
 | Supply connections | every cell's supply pins on their nets | pass | pass | sign-off grid |
-| Power at SS (estimate: typical-only SRAM models) |  | 122.6 mW | 122.6 mW | sign-off power |
-| Global routing overflow | none | none (R17's global route) | none (flow log) | flow log |
-| Router markers | none | R17's route; the ECO's route: 0 after the 3rd iteration (flow log); sign-off routing passes | 0 after the 6th iteration (34,945 after the first pass); the ECO's route: 0 after the 2nd (flow log); sign-off routing passes | router log / sign-off routing |
-| DRC beyond a stock block | none | none on 130 of 650 windows | none on 130 of 650 windows (the V1 corner mend) | sign-off drc |
+| Power at SS (estimate: typical-only SRAM models) |  | 122.7 mW | 122.6 mW | sign-off power |
+| Global routing overflow | none | none (R17's global route) | none (R17's global route) | flow log |
+| Router markers | none | R17's route; the ECO's two rounds: 0 at the end of each (flow log); sign-off routing passes | R17's route; the ECO's route: 0 after the 3rd iteration (flow log); sign-off routing passes | router log / sign-off routing |
+| DRC beyond a stock block | none | none | none on 130 of 650 windows | sign-off drc |
 | LVS | clean | pass | pass | sign-off lvs |
 | Antennas | none | N/A: no antenna rules for this kit | N/A: no antenna rules for this kit | sign-off antenna |
-| RTL against the layout | pass | pass (7 of 7; 525 of 55,280 compare points rest on random cycles) | pass (7 of 7; 525 of 55,280 compare points rest on random cycles) | sign-off rtl |
+| RTL against the layout | pass | pass (17571 of 18096 registers' next states proved equal to the RTL) | pass (7 of 7; 525 of 55,280 compare points rest on random cycles) | sign-off rtl |
 | Equivalence, gate simulation, crossings, structure | pass | pass | pass | sign-off |
 | Scan shift, four-state | pass | pass (8 chains, 17,807 flops) / pass, on the final netlist | pass (8 chains, 17,807 flops) / pass, on the final netlist | own checks |
-| SLVT share | at most 25% | 3.30% (own) | 3.28% (own) | `layout_checks` |
-| Utilization, routed | at most 53% | 54.84% (own) | 54.83% (own) | `layout_checks` |
-| Clock trunk layers | M6 and M7 only | 703 um of core trunk wire off M6 and M7 (own) | 703 um of core trunk wire off M6 and M7 beside vias (own) | `layout_checks` |
+| SLVT share | at most 25% | 3.39% (own) | 3.30% (own) | `layout_checks` |
+| Utilization, routed | at most 53% | 54.87% (own) | 54.84% (own) | `layout_checks` |
+| Clock trunk layers | M6 and M7 only | 704 um of core trunk wire off M6 and M7 (own) | 703 um of core trunk wire off M6 and M7 (own) | `layout_checks` |
 | Hand-off views | from a signed-off layout | not made (no signed-off layout) | not made (no signed-off layout) | `make views` |
 
 Closed: the specification and reference model, the schedule proofs, the
