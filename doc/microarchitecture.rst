@@ -183,6 +183,13 @@ overrun flag), then, when the weight is ready, ``beam_valid`` (pulse),
 read port for BEAM_RD: ``beam_rd_req``, ``beam_rd_addr[7:0]``,
 ``beam_rd_valid``, ``beam_rd_data[63:0]``.
 
+The work of a sweep ends with the sweep on both sides of the crossing. A
+record still in ``bcc_weight`` when ``sweep_active`` falls is dropped, and so
+is a dwell's record still in ``bcc_peak`` when ``s_run`` falls. Every sweep
+that raised ``run`` sees ``s_run`` fall before the next one starts, so a
+record that reaches the core under a later sweep is at most one sweep old and
+its identifier differs.
+
 ``bcc_seq`` to ``bcc_lane_array``:
 
 .. list-table::
@@ -228,10 +235,12 @@ read port for BEAM_RD: ``beam_rd_req``, ``beam_rd_addr[7:0]``,
      - Pulse at the end of a solve (done or failed).
    * - ``solve_fail``, ``fail_col``
      - 1, 6
-     - Pivot failure and its column, valid with ``solve_end``.
+     - Pivot failure and its column, valid from ``solve_end`` to the next
+       ``solve_start``.
    * - ``sol_exp``, ``norm_s``, ``rhs_t``
      - 8, 5, 6
-     - Solution exponent, ``s`` and ``t + 1``, valid with ``solve_end``.
+     - Solution exponent, ``s`` and ``t + 1``, valid from ``solve_end`` to
+       the next ``solve_start``.
    * - ``beam_cycles``
      - 16
      - Cycles from the first to the last lane issue of the last beam.
@@ -324,4 +333,8 @@ total is measured only as a whole.
 
 The accumulation's readback has a latency of 4 cycles from ``rd_req`` to
 ``rd_valid``. An abort takes ``busy`` low within 11 cycles, once the
-pipelines have drained.
+pipelines have drained. ``bcc_seq`` is idle at once and raises ``draining``
+while the lanes are busy, and ``bcc_regs`` decodes no request until it
+falls, so that every readback and every start reaches the lanes idle. A
+solve's end is taken into STATUS and SOLVE_INFO as ``busy`` falls, when the
+state turns idle.

@@ -5,6 +5,7 @@ module bcc_peak (
   input  logic             dwell_end,
   input  logic [8:0]       dwell_seq,
   input  logic             dwell_user,
+  input  logic             s_run,
   input  logic [3:0]       s_id,
   input  logic [7:0][27:0] sum_i,
   input  logic [7:0][27:0] sum_q,
@@ -84,8 +85,10 @@ module bcc_peak (
   assign partial = {remainder, quotient[32]};
 
   // sequence
+  // a record still in work when its sweep stops is dropped, so that it can
+  // never reach the core under a later sweep that reuses its identifier
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !s_run) begin
       phase <= IDLE;
       send <= 1'b0;
     end else begin

@@ -25,6 +25,7 @@ module bcc_regs #(
   output logic [31:0]  pivot_floor,
 
   input  logic [1:0]   state,
+  input  logic         draining,
   input  logic [11:0]  status,
   input  logic [8:0]   records_taken,
   input  logic [8:0]   kept_count,
@@ -286,7 +287,7 @@ module bcc_regs #(
   logic [63:0]  header;
   logic [7:0]   read_count;
 
-  assign start = (exec_state == E_READY) & rq_valid & ~resp_full;
+  assign start = (exec_state == E_READY) & rq_valid & ~resp_full & ~draining;
 
   always_comb begin
     case (read_source)

@@ -63,6 +63,7 @@ module bcc_seq (
   output logic [31:0]  pivot_floor,
   output logic         lane_abort,
   input  logic         busy,
+  output logic         draining,
   input  logic         solve_end,
   input  logic         solve_fail,
   input  logic [5:0]   fail_col,
@@ -123,6 +124,8 @@ module bcc_seq (
   // sweep events
   logic       in_sweep;
   logic       in_solve;
+  logic       solving;
+  logic       solve_finish;
   logic       hold_valid;
   logic [7:0] hold_beam;
   logic [15:0] hold_w;
@@ -140,11 +143,17 @@ module bcc_seq (
 
   assign in_sweep = (main_state == M_SWEEP_WAIT) || (main_state == M_SWEEP_ARM) || (main_state == M_SWEEP);
   assign in_solve = (main_state == M_SOLVE);
+  assign solving = (main_state == M_SOLVE) || (main_state == M_SOLVE_END);
   assign hold_overflow = beam_valid & beam_keep & hold_valid & ~issue_now;
   assign sweep_fail = in_sweep & (rec_bad | ~smp_active | hold_overflow);
   assign sweep_complete = (main_state == M_SWEEP) & run_ack & (beams_received == sweep_length) & ~hold_valid & ~issue_loading & lanes_idle & ~sample_beam_cycles;
   assign stop_sweep = in_sweep & (cmd_abort | sweep_fail);
-  assign stop_solve = in_solve & cmd_abort;
+  assign stop_solve = solving & cmd_abort;
+  assign solve_finish = (main_state == M_SOLVE_END) & lanes_idle;
+
+  // A stopped sweep or solve is idle at once while the lanes still drain, so
+  // the next request waits until they are idle and then sees the block idle.
+  assign draining = (main_state == M_IDLE) & busy;
 
   assign sweep_active = in_sweep;
 
@@ -188,7 +197,7 @@ module bcc_seq (
           end
         end
         default: begin
-          if (lanes_idle) begin
+          if (stop_solve || lanes_idle) begin
             main_state <= M_IDLE;
           end
         end
@@ -421,7 +430,7 @@ module bcc_seq (
       info_fail_col <= 6'd0;
       info_norm_s <= 5'd0;
       info_rhs_t <= 6'd0;
-    end else if (in_solve && !stop_solve && solve_end) begin
+    end else if (solve_finish && !stop_solve) begin
       info_sol_exp <= sol_exp;
       info_fail_col <= fail_col;
       info_norm_s <= norm_s;
@@ -469,7 +478,7 @@ module bcc_seq (
     end else if (sweep_complete) begin
       data_valid <= 1'b1;
       sweep_done <= 1'b1;
-    end else if (in_solve && solve_end) begin
+    end else if (solve_finish) begin
       solve_done <= ~solve_fail;
       solve_failed <= solve_fail;
     end

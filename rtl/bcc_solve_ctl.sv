@@ -1029,6 +1029,7 @@ module bcc_solve_ctl #(
             state <= S_INIT;
             r_ready <= 1'b0;
             rsqrt_busy <= 1'b0;
+            fail_pending <= 1'b0;
             count <= 4'd0;
             col <= 6'd0;
             shift_s <= start_shift;

@@ -125,8 +125,9 @@ module bcc_weight (
   endfunction
 
   // sequence
+  // a record in work when its sweep stops is dropped with the sweep
   always_ff @(posedge clk) begin
-    if (xrst) begin
+    if (xrst || !sweep_active) begin
       phase <= IDLE;
       beam_valid <= 1'b0;
     end else begin

@@ -142,6 +142,7 @@ module fillet_bcc #(
     .dwell_end  (dwell_end),
     .dwell_seq  (dwell_seq),
     .dwell_user (dwell_user),
+    .s_run      (s_run),
     .s_id       (s_id),
     .sum_i      (corr_sum_i),
     .sum_q      (corr_sum_q),
@@ -302,6 +303,7 @@ module fillet_bcc #(
   logic [31:0]  pivot_floor;
   logic         lane_abort;
   logic         lanes_busy;
+  logic         draining;
   logic         solve_end;
   logic         solve_fail;
   logic [5:0]   fail_col;
@@ -366,6 +368,7 @@ module fillet_bcc #(
     .pivot_floor       (pivot_floor),
     .lane_abort        (lane_abort),
     .busy              (lanes_busy),
+    .draining          (draining),
     .solve_end         (solve_end),
     .solve_fail        (solve_fail),
     .fail_col          (fail_col),
@@ -495,6 +498,7 @@ module fillet_bcc #(
     .noise_floor       (noise_floor_cfg),
     .pivot_floor       (pivot_floor_cfg),
     .state             (state),
+    .draining          (draining),
     .status            (status),
     .records_taken     (records_taken),
     .kept_count        (kept_count),
