@@ -117,10 +117,13 @@ asynchronous.
 The block has two modes. In ``func`` both clocks run at speed and
 ``scan_mode`` and ``scan_en`` are low. In ``shift`` the tester drives both
 clock ports at 10 ns (100 MHz) and the constraints keep the clock names
-``core_clk`` and ``smp_clk``. Full scan uses eight chains. Chain 0 holds the
-sample registers and chains 1 to 7 the core registers, and since no chain mixes
-the domains no lockup latch is needed. Clock gates are ICG cells behind a
-wrapper with their test enable on ``scan_en``. ``scan_mode`` bypasses both
+``core_clk`` and ``smp_clk``. ``scan_mode`` is high there and ``scan_en`` is
+left free, so its change between shift and capture is timed at 10 ns with
+the east port budget into every scan multiplexer and clock gate. Full scan
+uses eight chains. Chain 0 holds the sample registers and chains 1 to 7 the
+core registers, and since no chain mixes the domains no lockup latch is
+needed. Clock gates are ICG cells behind a wrapper with their test enable on
+``scan_en``. ``scan_mode`` bypasses both
 reset synchronizers so that the tester controls reset during capture, and
 holds the chip enables of the SRAMs low.
 

@@ -331,7 +331,7 @@ of cells (fill, decap and taps left out), the routed utilization against 53%
 (and at least 45%), and the wire of every clock net above the last buffer
 level, which may lie on M6 and M7 only apart from segments within 1.5 um of
 the net's pins. It writes the clock wire length by layer as a hand-off view.
-With ``scan_en`` held high the timer passes no rising edge through a clock
+With a gate's ``SE`` pin high the timer passes no rising edge through the
 gate, so for the skew in shift mode the gates' ``SE`` pins are held low,
 which gives the gated registers the same arrivals as in ``func``.
 

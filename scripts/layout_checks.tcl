@@ -140,10 +140,10 @@ if { [info exists ::env(LAYOUT_SESSION)] } {
 
   # core skew and latency spread at SS
   if { $corner eq "SS" } {
-    # With scan_en high the conditional falling CLK to GCLK arc of every clock gate is true, and
-    # OpenSTA then drops the gate's unconditional rising arc, so no rising edge reaches a gated
-    # register. In shift mode the gates' SE pins are set low for the skew, which leaves that arc
-    # and its delay as they are and keeps scan_en high on every data path.
+    # With SE high the conditional falling CLK to GCLK arc of a clock gate is true, and OpenSTA
+    # then drops the gate's unconditional rising arc, so no rising edge reaches a gated register.
+    # In shift mode the gates' SE pins are set low for the skew, whatever the mode's constraints
+    # leave scan_en at, which keeps that arc and its delay as they are.
     if { $mode eq "shift" } {
       set gate_enables {}
       foreach inst [$block getInsts] {

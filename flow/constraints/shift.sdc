@@ -9,8 +9,9 @@ set_clock_uncertainty -setup 30 [get_clocks smp_clk]
 set_clock_uncertainty -hold 8 [get_clocks smp_clk]
 
 # test controls
-# Shift mode holds scan_en high, so every chain shifts and every clock gate passes its clock.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its change between shift and capture is timed at the shift period
+# with the 560 ps budget of ports.tcl into every scan multiplexer and clock gate test enable. The
+# shift paths and the functional paths are both timed here.
 # Shift mode holds scan_mode high, so the tester controls the resets and the SRAMs stay disabled.
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -35,8 +36,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks smp_clk]
 # they are timed at the shift period with the port budgets of ports.tcl, hold included.
 # The crossings' bounds above start at registers, so a reset pin's path into the other domain is
 # timed at the shift period too.
-# scan_en is held at 1, so every scan flop loads its scan input and a synchronizer's first stage
-# does not capture its D pin, the reset pin's own input, in this mode: the scan shift check flushes
-# every chain through both first stages. The pin therefore has no hold relation to that D pin here,
-# as in functional mode (resets_func.tcl), where the first stage samples an asynchronous edge.
+# The tester changes a reset pin only while scan_en is high, when a synchronizer's first stage loads
+# its scan input and not its D pin, the reset pin's own input (the scan shift check flushes every
+# chain through both first stages). The pin therefore has no hold relation to that D pin here, as
+# in functional mode (resets_func.tcl), where the first stage samples an asynchronous edge.
 set_false_path -hold -from [get_ports {core_rst_n smp_rst_n}] -to [get_pins {u_core_rst.u_sync.meta*/D u_smp_rst.u_sync.meta*/D}]
