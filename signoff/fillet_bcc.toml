@@ -41,10 +41,10 @@ from = ["u_core_rst.u_sync.q", "u_smp_rst.u_sync.q"]
 modes = ["func"]
 reason = "each side of a crossing is held in reset by the other side's reset synchronized into it (Specification, Clocks)"
 
-# the record and configuration handshakes: request, acknowledge and the held run and identity bits
+# the record and configuration handshakes: request, acknowledge and the held run bit
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_beam_cdc.ack", "u_beam_cdc.req", "u_cfg_cdc.held_id", "u_cfg_cdc.run_held", "u_cfg_cdc.s_run"]
+from = ["u_beam_cdc.ack", "u_beam_cdc.req", "u_cfg_cdc.run_held", "u_cfg_cdc.s_run"]
 reason = "handshake control bits, each through a two-stage synchronizer (Specification, Clocks)"
 
 # the data that the handshakes carry, held stable while the synchronized control bit changes
@@ -55,8 +55,8 @@ reason = "beam record held in the sample domain and taken in the core domain und
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_cdc.held_seed", "u_cfg_cdc.held_beams"]
-reason = "sweep settings held in the core domain and taken in the sample domain after the synchronized run bit (Specification, Clocks)"
+from = ["u_cfg_cdc.held_id", "u_cfg_cdc.held_seed", "u_cfg_cdc.held_beams"]
+reason = "sweep identifier and settings held in the core domain and taken in the sample domain under the gate that the synchronized run bit opens (Specification, Clocks)"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
