@@ -130,13 +130,17 @@ Records cross only after both sides have been seen out of reset.
      - The correlator, probe generator and peak pick return to idle and
        ``smp_tready`` goes low. In the core domain the record receiver is
        reset. A sweep that is running ends with ``sweep_error`` and
-       ``smp_reset_seen`` set in STATUS. Packets are served as usual.
+       ``smp_reset_seen`` set in STATUS, and it has ended for every request
+       decoded 3 ``smp_clk`` and 4 ``core_clk`` cycles after the pin falls. A
+       sweep started while the sample domain is in reset ends at once in the
+       same way. Packets are served as usual.
    * - both low
      - Both of the above. After release the block is idle with default
        registers.
 
-The first packet beat can be taken three core cycles after ``core_rst_n``
-rises: ``pkt_in_tready`` rises then. A request sent in the first cycle after
+``pkt_in_tready`` rises at the third rising edge of ``core_clk`` after
+``core_rst_n`` rises (the fourth if the release meets an edge), and the first
+beat is taken at the next edge. A request sent in the first cycle after
 release waits for it.
 
 Packets
@@ -223,7 +227,8 @@ Request header:
      - SOL_RD
      - 0
      - [5:0] element
-     - Returns one word of the projection memory (p, z or g, see Solve).
+     - Returns one word of the projection memory, ``{I[31:0], Q[31:0]}``
+       like a Gram word (p, z or g, see Solve).
 
 The codebook word of beam ``b`` is 384 bits, parts 0, 1 and 2 from the least
 significant end. The phase code of element ``n`` is bits [6n+5:6n].
@@ -299,7 +304,7 @@ Registers
    * - 0x0001
      - STATUS
      - RO
-     - 0
+     - 0 (0x800 once the sample domain is out of reset)
      - See below.
    * - 0x0002
      - SWEEP_CFG
@@ -337,15 +342,21 @@ Registers
      - 0
      - [7:0] solution exponent (signed), [13:8] failing column,
        [20:16] normalization shift s, [29:24] right-hand-side shift t + 1.
+       Cleared when a solve starts and set when it ends. The failing column
+       reads 0 after a solve that finishes. After a pivot failure the
+       exponent and t + 1 are undefined. After an abort every field reads 0.
    * - 0x0009
      - PERF
      - RO
      - 0
-     - [15:0] beam cycles, the largest over the last sweep; [47:32] solve
-       cycles of the last solve.
+     - [15:0] beam cycles, the largest over the beams accumulated in full
+       since the last start sweep (0 if none). [47:32] core cycles from the
+       last start solve to its end, failure or abort. Both are cleared at
+       their start and follow a running sweep or solve.
 
-Read-only registers ignore nothing: a REG_WR to one gets BAD_ADDRESS. Bits
-outside the fields read as 0 and are ignored on write. A write to SWEEP_CFG,
+Registers read back as written, and 0 acts as 1 only where the value is
+used. A REG_WR to a read-only register gets BAD_ADDRESS. Bits outside the
+fields read as 0 and are ignored on write. A write to SWEEP_CFG,
 PROBE_SEED, THRESHOLD, NOISE_FLOOR or PIVOT_FLOOR while a sweep or a solve
 runs gets BUSY.
 
@@ -362,7 +373,7 @@ runs gets BUSY.
    * - [2]
      - data_valid
      - A sweep has completed and since then no sweep or solve has started,
-       no abort was accepted and the core was not reset.
+       no sweep or solve was aborted and the core was not reset.
    * - [3]
      - sweep_done
      - The last sweep took all its records.
@@ -383,11 +394,13 @@ runs gets BUSY.
      - The sample domain was reset during the last sweep.
    * - [9]
      - seq_error
-     - A record of the current sweep arrived out of sequence.
+     - A record of the current sweep arrived out of sequence. The record
+       after a dropped one also sets it.
    * - [10]
      - overrun
-     - The sample side dropped a record because the previous one was not yet
-       taken.
+     - A record was dropped because the previous one was not yet taken,
+       either by the record crossing or, when the core clock runs below its
+       rating, by the lanes.
    * - [11]
      - smp_active
      - The sample domain is out of reset, as seen from the core.
@@ -400,11 +413,13 @@ Sweep
 
 A start sweep is accepted when the block is idle and SWEEP_CFG holds 64 to
 256. It clears ``data_valid``, gives the sweep a new identifier (1 to 15, never
-0), clears the eight Gram banks, the projection memory and the weight sum,
-and starts the sample side. The sample side waits for a beat with
+0), clears the eight Gram banks, the projection memory, the weight sum and
+SWEEP_INFO, and starts the sample side. The sample side waits for a beat with
 ``smp_tuser`` and correlates the 512 beats from it as dwell 0, then takes the
 next ``smp_tuser`` beat as dwell 1, and so on until it has sent one record a
-beam. A ``smp_tuser`` beat inside a dwell is taken as an ordinary sample and
+beam. The first ``smp_tuser`` beat that arrives 40 ``smp_clk`` cycles or more
+after the response to start sweep is dwell 0. An earlier one may be taken or
+missed. A ``smp_tuser`` beat inside a dwell is taken as an ordinary sample and
 flagged in the record. Beam ``b`` of the sweep uses codebook word ``b``.
 
 Each record carries the sweep identifier and its sequence number. The core
@@ -413,10 +428,12 @@ current sweep whose number is not the next expected, or that carries the
 overrun flag, ends the sweep with ``sweep_error`` and ``seq_error`` or
 ``overrun``. A reset of the sample domain during a sweep ends it with
 ``sweep_error`` and ``smp_reset_seen``. A sweep that takes all its records
-sets ``sweep_done`` and ``data_valid``.
+sets ``sweep_done`` and ``data_valid``. At the rated clocks a sweep ends
+within 1,200 core cycles of the last beat of its last dwell.
 
-Abort stops a sweep or a solve within a few cycles, sets ``aborted`` and
-clears ``data_valid``. Abort while idle only answers OK.
+Abort stops a sweep or a solve at once. The next request sees the block
+idle with ``aborted`` set and ``data_valid`` clear. Abort while idle only
+answers OK and changes nothing, ``data_valid`` included.
 
 Solve
 -----
@@ -429,6 +446,11 @@ is overwritten by z and then by the solution g. A pivot under PIVOT_FLOOR
 stops the solve with ``solve_fail`` and the column in SOLVE_INFO. Otherwise
 ``solve_done`` is set and SOL_RD returns g. The arithmetic is in the
 specification, Arithmetic.
+
+After a pivot failure at column j, the entries of the columns below j read L,
+and the diagonal words whose two columns lie below j hold the pivots used.
+After a failure at column 0 every entry reads ``S << s`` and every diagonal
+word ``D0 << s``. Other words are undefined. The projection memory keeps p.
 
 Resources and request order
 ---------------------------
@@ -446,6 +468,9 @@ Resources and request order
    * - REG_WR to a configuration register
      - BUSY
      - BUSY
+   * - REG_WR to a read-only or unknown register
+     - BAD_ADDRESS
+     - BAD_ADDRESS
    * - CB_WR, CB_RD
      - BUSY
      - served
@@ -458,6 +483,9 @@ Resources and request order
    * - start sweep, start solve
      - BUSY
      - BUSY
+   * - CMD with an unknown command
+     - BAD_ADDRESS
+     - BAD_ADDRESS
    * - abort
      - stops the sweep
      - stops the solve

@@ -273,7 +273,7 @@ The solve starts by writing the 32 diagonal words with ``D0 << s`` (4
 cycles). The shift by ``s`` of the off-diagonal entries is applied as column
 0 reads them, so no separate pass is needed. A pivot failure at column 0 is
 the exception: the lanes then run one pass of 540 cycles that shifts every
-entry, so that the banks hold ``S << s`` as after any other failure.
+entry, so that the banks hold ``S << s``.
 
 Each column has two steps.
 

@@ -137,10 +137,7 @@ Each file name is ``CASE_KIND.hex``.
      - SWEEP_INFO, SOLVE_INFO, the care mask of SOLVE_INFO, the response
        status of start solve, STATUS after the sweep, STATUS after the solve.
 
-Words of the projection memory are read as ``{I[31:0], Q[31:0]}``, I in bits
-[63:32], like a Gram word. The interface chapter gives no layout for SOL_RD,
-so this is the model's assumption. STATUS is given with ``smp_active`` set and
-the state idle.
+STATUS is given with ``smp_active`` set and the state idle.
 
 The Gram banks after a sweep hold the sums ``S`` at their entries and 0 in the
 32 diagonal words (word 252 to 255 of each bank), because the sweep clears
@@ -185,9 +182,8 @@ Cases
        parts of ``g(10)`` saturate at the largest Q3.28 value and both parts
        of ``g(11)`` at the smallest.
 
-SOLVE_INFO of a failed solve is checked only in the failing column and ``s``,
-because the specification does not say what the exponent and ``t + 1`` read
-after a pivot failure.
+SOLVE_INFO of a failed solve is checked only in the failing column and
+``s``, since Interface, Registers leaves its other fields undefined.
 
 Accumulation schedules
 ----------------------

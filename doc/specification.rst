@@ -114,6 +114,11 @@ crossing resets, and each of these holds its data stable while the
 synchronized control bit changes, so the constraints declare the two clocks
 asynchronous.
 
+Either clock may run below its rated frequency. The block then works as
+specified, but the cycle and throughput figures hold only at the rated
+clocks, and a sweep whose beams come faster than the core takes them ends
+with ``overrun``.
+
 The block has two modes. In ``func`` both clocks run at speed and
 ``scan_mode`` and ``scan_en`` are low. In ``shift`` the tester drives both
 clock ports at 10 ns (100 MHz) and the constraints keep the clock names

@@ -169,9 +169,10 @@ Runs
    * - ``overrun``
      - A core clock of 500 ns (2 MHz), eight dwells back to back in a sweep
        of 64 beams. The sweep must end with ``sweep_error`` and ``overrun``
-       after one record, and a new sweep clears them. The run fails at a core
-       clock that could take every record within a dwell (three core and
-       four sample cycles within 512 sample cycles).
+       after one record (``seq_error`` is not checked), and a new sweep
+       clears them. The run fails at a core clock that could take every
+       record within a dwell (three core and four sample cycles within 512
+       sample cycles).
      - Interface, Registers and Sweep
 
 ``sweep_wrap`` and ``overrun`` are runs of the design's own bench, like the
@@ -191,14 +192,6 @@ The bench reads Interface as follows where it leaves a choice open:
   bench accepts this, since the sweep ends on ``sweep_error`` and the record
   is never used, but it fails a per-beam word that is neither the old one nor
   the record's own, and any other SWEEP_INFO.
-- The STATUS read right after an accepted abort must already show the block
-  idle (a command takes effect before the next request is decoded). The
-  bench then allows 64 cycles for the stop before it fails the run.
-- ``pkt_in_tready`` must be high by the fourth core edge after
-  ``core_rst_n`` rises, which covers the two or three cycles of the
-  synchronizer. With the pin released between edges, the design raises it
-  for the fourth edge.
-- SOL_RD words are ``{I[31:0], Q[31:0]}``, as Reference model assumes.
 - The diagonal words of the Gram banks are checked after a solve only. After
   a sweep the model gives them as 0.
 - A dwell after the last beam of a sweep is taken and discarded, and it sends
@@ -209,9 +202,6 @@ The bench reads Interface as follows where it leaves a choice open:
   them to be used in turn, so that the fifteenth start after a sweep gives
   that sweep's identifier again. With another order ``sweep_wrap`` must still
   pass, but it may not reuse the identifier.
-- A record that follows a dropped one carries the overrun flag and is also
-  out of sequence. The bench requires ``sweep_error`` and ``overrun`` and
-  accepts ``seq_error`` either way.
 
 Surviving mutants
 -----------------

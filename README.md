@@ -139,7 +139,7 @@ The run table is [runs/runs.rst](runs/runs.rst).
 | Antennas | none | N/A: no antenna rules for this kit | N/A: no antenna rules for this kit | sign-off antenna |
 | RTL against the layout | pass | pass (17571 of 18096 registers' next states proved equal to the RTL) | pass (7 of 7; 525 of 55,280 compare points rest on random cycles) | sign-off rtl |
 | Equivalence, gate simulation, crossings, structure | pass | pass | pass | sign-off |
-| Scan shift, four-state | pass | pass (8 chains, 17,807 flops) / pass, on the final netlist | pass (8 chains, 17,807 flops) / pass, on the final netlist | own checks |
+| Scan shift, four-state | pass | pass (8 chains, 17,807 flops) / pass, on the RTL | pass (8 chains, 17,807 flops) / pass, on the RTL | own checks |
 | SLVT share | at most 25% | 3.39% (own) | 3.30% (own) | `layout_checks` |
 | Utilization, routed | at most 53% | 54.87% (own) | 54.84% (own) | `layout_checks` |
 | Clock trunk layers | M6 and M7 only | 704 um of core trunk wire off M6 and M7 (own) | 703 um of core trunk wire off M6 and M7 (own) | `layout_checks` |
@@ -207,7 +207,7 @@ Verilator, Icarus Verilog and Python 3 with NumPy.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: schedule proof, table check, the latency check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan check and its spoiled cases, the four-state check, and the scan-shift check on the placed netlist with the spoiled cases of both |
-| `make signoff` | The flow to GDS, the whole `signoff run`, then `scan_shift`, `four_state` and `layout_checks` on the final database; fails if any of them fails |
+| `make signoff` | The flow to GDS, the whole `signoff run`, then `scan_shift` on the final netlist, `four_state` on the RTL and `layout_checks` on the final database; fails if any of them fails |
 | `make views` | Hand-off views into `build/views`: GDS, the netlist with and without fill and taps, LEF, Liberty at the slow and fast corners with the long-life derates (one session each), SPEF, the SDC of both modes, the long-life setup and the clock wire length by layer, each read back as the target ends (`VIEWS_FROM` names another final folder); `make views-bad` shows the read-back failing on six spoiled views |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model` | Schedule proof and solution error |
