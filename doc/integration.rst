@@ -245,8 +245,8 @@ with a stopped clock, is not supported.
 The pins can be asserted and released in either order. Each side of a
 crossing is held in reset by its own reset and by the other side's reset
 synchronized into it, and records cross only after both sides have been seen
-out of reset. ``pkt_in_tready`` rises three core cycles after ``core_rst_n``
-rises.
+out of reset. ``pkt_in_tready`` rises after ``core_rst_n`` as Interface,
+Resets gives.
 
 .. list-table::
    :header-rows: 1

@@ -272,7 +272,9 @@ when no marker). ``tlast`` is set on the last beat of the response.
        example GRAM_RD with any of bits [15:11] set), or an unknown command.
 
 Checks are made in the order of the table, and the first that fails gives the
-status. A packet with any error is not applied. Its remaining beats are
+status. A REG_WR to a read-only or unknown register and a CMD with an unknown
+command are the exceptions: they get BAD_ADDRESS during a sweep or a solve
+too. A packet with any error is not applied. Its remaining beats are
 dropped up to and including the beat with ``tlast``, and its one error
 response is sent when the error is found: at the header for BAD_MARKER,
 BAD_OPCODE and a wrong count field, at the early ``tlast`` for a short packet,

@@ -282,7 +282,9 @@ Checks on the netlist and layout
 --------------------------------
 
 Three scripts cover what the sign-off command does not measure. ``make
-signoff`` runs them after the sign-off run on the final database, and each
+signoff`` runs them after the sign-off run, ``scan_shift.py`` on the final
+netlist, ``four_state.py`` on the RTL and ``layout_checks.tcl`` on the final
+database, and each
 fails on the spoiled inputs in ``tests/cases`` (``make own-checks-bad`` and
 ``make layout-checks-bad``). A missing tool, file or report section, a crash,
 a time-out or an output that cannot be parsed is a failure.
