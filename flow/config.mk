@@ -343,8 +343,10 @@ export ECO_RR_ROUNDS = 2
 # u_cell_10) and core_clk_tree_s4_r1101_l5 (u_cell_11, u_cell_12) taken one at a time from SLVT to
 # RVT delayed those gates by about 10 ps, left the worst setup elsewhere unchanged and the worst
 # hold at FF at 0.76, 2.79 and 2.00 ps (3.13 before). The buffer of u_cell_3
-# (core_clk_tree_s4_r1011_l7) gained nothing and stays.
-export ECO_CLOCK_VT = core_clk_tree_s4_r1011_l8:R core_clk_tree_s4_r1101_l4:R core_clk_tree_s4_r1101_l5:R
+# (core_clk_tree_s4_r1011_l7) gained nothing and stays. Those pairs belong to R17's tree: the tree
+# of the placement from synthesis (run R25) has no core_clk_tree_s4_r1101_l5, and its l8 and l4
+# drive other gates, so the list is empty until this layout's own extraction names the buffers.
+export ECO_CLOCK_VT =
 export ECO_CLOCK_VT_ROUND = 2
 export ECO_RR_SLEW_MARGIN_PS = 4
 export ECO_RR_LONG_MIN_UM = 30
