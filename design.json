@@ -76,7 +76,9 @@
       "+test=resets",
       "+test=reset_min",
       "+test=sweep_wrap",
-      "+test=overrun +period_ns=500"
+      "+test=overrun +period_ns=500",
+      "+test=drain",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

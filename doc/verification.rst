@@ -174,6 +174,29 @@ Runs
        record within a dwell (three core and four sample cycles within 512
        sample cycles).
      - Interface, Registers and Sweep
+   * - ``drain``
+     - Requests sent back to back behind an abort or a sample reset while
+       the lanes drain. Start sweep, then abort 10 to 110 cycles later in the
+       bank clear, GRAM_RD and STATUS: each answered, STATUS 0x880. Abort of
+       a running solve followed at once by SOL_RD, GRAM_RD and STATUS: each
+       answered, STATUS 0x888. ``smp_rst_n`` low for 17 ns while a beam
+       accumulates, a GRAM_RD or SOL_RD header 2 to 11 cycles after the pin
+       falls (OK or BUSY), then STATUS and the read again: both answered.
+       Abort and start sweep in adjacent packets while beam 1 accumulates,
+       and again in a running solve, then 72 fresh dwells of ``dynamic``:
+       its Gram, projection and per-beam words.
+     - Interface, Sweep and Resources and request order
+   * - ``restart``
+     - STATUS read back to back across the end of a solve: 0x80A until the
+       first 0x828, then 0x828 only. A dwell of ``rank`` fed, then 15 pairs
+       of abort and start sweep 100 cycles after its last beat and 64 fresh
+       dwells: STATUS, SWEEP_INFO and every word of ``rank``. Abort and start
+       sweep 487 cycles after dwell 0's last beat, once its record is taken
+       and while it is weighted: records 64, kept 64, SWEEP_INFO and every
+       word of the new sweep. A solve that fails at column 0 (PIVOT_FLOOR
+       0x7FFF_FFFF), then a new sweep of ``dynamic`` and its solve, which
+       must finish with the model's L, SOLVE_INFO and solution.
+     - Interface, Sweep and Solve; Arithmetic, Factorization
 
 ``sweep_wrap`` and ``overrun`` are runs of the design's own bench, like the
 rest of this table (``+test=overrun +period_ns=500`` for the second).

@@ -316,6 +316,7 @@ module fillet_bcc_tb;
 
   // response checker
   int resp_timeout = 4000;
+  bit accept_busy = 0;
   logic [63:0] resp_word [2];
   logic [7:0] resp_status;
   logic [63:0] resp_header;
@@ -399,7 +400,7 @@ module fillet_bcc_tb;
     count = (data[23:16] == ST_OK) ? data_count(op) : 0;
     if (data[63:48] !== MARKER) fail($sformatf("%s: response marker %h", what, data[63:48]));
     if (data[47:40] !== op || data[39:32] !== tag || data[15:0] !== addr) fail($sformatf("%s: response echo %h, expected op %h tag %h address %h", what, data, op, tag, addr));
-    if (data[23:16] !== status) fail($sformatf("%s: status %0d, expected %0d", what, data[23:16], status));
+    if (data[23:16] !== status && !(accept_busy && data[23:16] == ST_BUSY)) fail($sformatf("%s: status %0d, expected %0d", what, data[23:16], status));
     if (data[31:24] !== 8'(count)) fail($sformatf("%s: response count %0d, expected %0d", what, data[31:24], count));
     if (last !== (count == 0)) fail($sformatf("%s: tlast %0d on the response header", what, last));
     for (int k = 0; k < count; k++) begin
@@ -1912,6 +1913,268 @@ module fillet_bcc_tb;
     quick_sweep(2, "sweep after the reset trials");
   endtask
 
+  // requests sent back to back
+  logic [7:0] batch_op [32];
+  logic [15:0] batch_addr [32];
+  logic [63:0] batch_word [32];
+  logic [7:0] batch_status [32];
+  int batch_size = 0;
+  bit port_lost = 0;
+
+  task automatic batch_add(input logic [7:0] op, input logic [15:0] addr);
+    batch_op[batch_size] = op;
+    batch_addr[batch_size] = addr;
+    batch_size++;
+  endtask
+
+  // a request left unanswered holds every later one, so the rest are not awaited and a core reset frees the port
+  bit batch_go = 0;
+  bit batch_done = 1;
+  string batch_what;
+
+  initial begin
+    forever begin
+      int tag;
+      int waited;
+      wait (batch_go);
+      batch_go = 0;
+      tag = next_tag;
+      next_tag += batch_size;
+      for (int k = 0; k < batch_size; k++) begin
+        tx_data.push_back(header(batch_op[k], 8'(tag + k), 0, batch_addr[k]));
+        tx_last.push_back(1);
+      end
+      send_done = 0;
+      send_go = 1;
+      port_lost = 0;
+      for (int k = 0; k < batch_size && !port_lost; k++) begin
+        expect_resp(batch_op[k], 8'(tag + k), batch_addr[k], ST_OK, $sformatf("%s: request %0d", batch_what, k));
+        batch_word[k] = resp_word[0];
+        batch_status[k] = resp_status;
+        if (resp_status == 8'hFF) port_lost = 1;
+      end
+      batch_size = 0;
+      if (port_lost) begin
+        note($sformatf("%s: core reset to free the packet port", batch_what));
+        release_and_read(CORE_RESET_MIN, waited);
+        check_defaults(batch_what);
+        wait_smp_active();
+      end
+      wait (send_done);
+      batch_done = 1;
+    end
+  end
+
+  task automatic batch_send(input string what);
+    batch_what = what;
+    batch_done = 0;
+    batch_go = 1;
+    wait (batch_done);
+  endtask
+
+  // the sweep after a restart must hold the sums of its own fresh dwells and nothing else
+  task automatic restart_check(input string what);
+    logic [63:0] value;
+    string name;
+    bit ok;
+    start_stream(0, v_beams);
+    wait_stream();
+    wait_idle(20000, ok);
+    status_rd(value);
+    check_eq(value, v_expect[4], {what, ": STATUS"});
+    reg_rd(R_SWEEP_INFO, value);
+    check_eq(value, v_expect[0], {what, ": SWEEP_INFO"});
+    name = v_case;
+    v_case = what;
+    check_beams(v_beams);
+    check_gram(0, 8);
+    check_projection(0);
+    v_case = name;
+  endtask
+
+  task automatic load_setup(input string name);
+    load_case(name);
+    set_config(v_beams, v_params[1][30:0], v_params[2][15:0], v_params[3], v_params[4]);
+    load_codebook(v_beams);
+  endtask
+
+  // requests right after a stop, while the lanes may still be busy
+  task automatic test_drain();
+    logic [7:0] op;
+    int delay;
+    string what;
+
+    // abort in the bank clear of a start sweep
+    set_config(64, 31'h1234_5678, 16'd4, 32'd1, 32'h1000);
+    for (int k = 0; k < 5; k++) begin
+      delay = 10 + 25 * k;
+      what = $sformatf("abort %0d cycles after start sweep", delay);
+      command(CMD_SWEEP, ST_OK);
+      repeat (delay) @(negedge core_clk);
+      batch_add(OP_CMD, CMD_ABORT);
+      batch_add(OP_GRAM_RD, 16'({3'(k), 8'(51 * k)}));
+      batch_add(OP_REG_RD, R_STATUS);
+      batch_send(what);
+      if (!port_lost) check_eq(batch_word[2], 64'h880, {what, ": STATUS"});
+    end
+
+    // sample reset while a beam accumulates, and a read that may still find the sweep running
+    set_config(64, 31'h1234_5678, 16'd4, 32'd1, 32'h1000);
+    for (delay = 2; delay <= 11; delay++) begin
+      what = $sformatf("read %0d cycles after smp_rst_n falls", delay);
+      op = (delay % 2) ? OP_SOL_RD : OP_GRAM_RD;
+      own_random_beams(0, 1);
+      start_sweep(64);
+      start_stream(0, 1);
+      wait_stream();
+      wait_records(1, 3000);
+
+      // the pin falls just before a rising edge, so the read arrives whole cycles later
+      @(negedge core_clk);
+      #(core_period / 2.0 - 0.1);
+      fork
+        pulse_smp_reset(SMP_RESET_MIN);
+      join_none
+      repeat (delay) @(negedge core_clk);
+      batch_add(op, 16'(3 * delay));
+      batch_add(OP_REG_RD, R_STATUS);
+      accept_busy = 1;
+      batch_send(what);
+      accept_busy = 0;
+      if (!port_lost && batch_status[0] == ST_BUSY) note({what, ": BUSY, the sweep still ran"});
+      if (!port_lost) begin
+        wait (smp_rst_n);
+        @(negedge core_clk);
+        batch_add(OP_REG_RD, R_STATUS);
+        batch_add(op, 16'(3 * delay));
+        batch_send({what, ", then again"});
+        if (!port_lost) check_eq(batch_word[0] & ~S_SMP_ACTIVE, S_SWEEP_ERROR | S_SMP_RESET, {what, ": STATUS"});
+      end
+      wait_smp_active();
+    end
+
+    // abort and start sweep while a beam accumulates
+    load_setup("dynamic");
+    own_random_beams(v_beams, 3);
+    start_sweep(v_beams);
+    start_stream(v_beams, 3);
+    wait_records(2, 6000);
+    batch_add(OP_CMD, CMD_ABORT);
+    batch_add(OP_CMD, CMD_SWEEP);
+    batch_add(OP_REG_RD, R_STATUS);
+    batch_send("restart in beam 1");
+    if (!port_lost) check_eq(batch_word[2], 64'h801, "restart in beam 1: STATUS");
+    wait_stream();
+    restart_check("dynamic after a restart in beam 1");
+
+    // abort and start sweep in a running solve
+    command(CMD_SOLVE, ST_OK);
+    repeat (3000) @(negedge core_clk);
+    batch_add(OP_CMD, CMD_ABORT);
+    batch_add(OP_CMD, CMD_SWEEP);
+    batch_add(OP_REG_RD, R_STATUS);
+    batch_send("restart in a solve");
+    if (!port_lost) check_eq(batch_word[2], 64'h801, "restart in a solve: STATUS");
+    restart_check("dynamic after a restart in a solve");
+
+    // abort in a running solve, then reads at once
+    command(CMD_SOLVE, ST_OK);
+    repeat (400) @(negedge core_clk);
+    batch_add(OP_CMD, CMD_ABORT);
+    batch_add(OP_SOL_RD, 16'd7);
+    batch_add(OP_GRAM_RD, 16'h0312);
+    batch_add(OP_REG_RD, R_STATUS);
+    batch_send("abort in a solve");
+    if (!port_lost) check_eq(batch_word[3], 64'h888, "abort in a solve: STATUS");
+  endtask
+
+  // STATUS read back to back from a start solve to its end
+  task automatic status_to_solve_end(input logic [63:0] running, input logic [63:0] ended, input string what);
+    logic [63:0] value;
+    int reads = 0;
+    int seen = 0;
+    int bad = 0;
+    bit over = 0;
+    for (int k = 0; k < 256; k++) burst_addr[k] = R_STATUS;
+    while (!over && reads < 40000) begin
+      read_burst(OP_REG_RD, 256, what);
+      for (int k = 0; k < 256; k++) begin
+        value = burst_data[k];
+        if (!over && value == running) begin
+          seen++;
+        end else if (value == ended) begin
+          over = 1;
+        end else begin
+          bad++;
+          if (bad <= 3) fail($sformatf("%s: read %0d gave %h, expected %h while the solve runs and %h after it", what, reads + k, value, running, ended));
+        end
+      end
+      reads += 256;
+    end
+    if (!over) fail($sformatf("%s: solve still running after %0d reads", what, reads));
+    note($sformatf("%s: %0d reads while the solve ran, %0d wrong", what, seen, bad));
+  endtask
+
+  // sweeps and solves after a stopped sweep or a failed solve
+  task automatic test_restart();
+    logic [63:0] value;
+    longint cycles;
+    longint ended;
+    bit ok;
+
+    // end of a solve seen by STATUS
+    sweep_case("dynamic", 8);
+    request(OP_CMD, CMD_SOLVE, 0, 0, ST_OK, "dynamic: start solve");
+    status_to_solve_end(64'h80A, v_expect[5], "dynamic: STATUS across the end of the solve");
+    reg_rd(R_SOLVE_INFO, value);
+    check_eq(value & v_expect[2], v_expect[1] & v_expect[2], "dynamic: SOLVE_INFO");
+    check_gram(1, 8);
+    check_projection(1);
+
+    // fifteen restarts before the record of dwell 0 arrives bring its identifier back
+    load_setup("rank");
+    own_random_beams(v_beams, 1);
+    start_sweep(v_beams);
+    start_stream(v_beams, 1);
+    wait_dwells(1);
+    ended = core_cycle;
+    repeat (100) @(negedge core_clk);
+    for (int k = 0; k < 15; k++) begin
+      batch_add(OP_CMD, CMD_ABORT);
+      batch_add(OP_CMD, CMD_SWEEP);
+    end
+    batch_send("fifteen restarts");
+    note($sformatf("fifteen restarts answered %0d cycles after the last beat of dwell 0", core_cycle - ended));
+    restart_check("rank after fifteen restarts");
+
+    // pivot failure at column 1
+    solve_case(8, cycles);
+
+    // restart while the record of dwell 0 is weighted
+    own_random_beams(v_beams, 1);
+    start_sweep(v_beams);
+    start_stream(v_beams, 1);
+    wait_dwells(1);
+    ended = core_cycle;
+    value = 0;
+    while (value[8:0] == 0 && core_cycle - ended < 3000) reg_rd(R_SWEEP_INFO, value);
+    if (value[8:0] == 0) fail("record of dwell 0 not taken");
+    batch_add(OP_CMD, CMD_ABORT);
+    batch_add(OP_CMD, CMD_SWEEP);
+    batch_send("restart in the weighting");
+    note($sformatf("restart %0d cycles after the last beat of dwell 0", core_cycle - ended));
+    restart_check("rank after a restart in the weighting");
+
+    // pivot failure at column 0, then a good solve on new data
+    reg_wr(R_PIVOT_FLOOR, 64'h7FFF_FFFF);
+    command(CMD_SOLVE, ST_OK);
+    wait_idle(60000, ok);
+    reg_expect(R_STATUS, 64'h848);
+    reg_expect(R_SOLVE_INFO, 64'h0, 64'h3F00);
+    sweep_case("dynamic", 8);
+    solve_case(8, cycles);
+  endtask
+
   // run selection and watchdog
   real limit_ns = 2_000_000.0;
 
@@ -1927,6 +2190,8 @@ module fillet_bcc_tb;
       "sweep_wrap", "overrun": limit_ns = 400_000.0;
       "workload", "weights": limit_ns = 450_000.0;
       "solve_refusal": limit_ns = 1_000_000.0;
+      "drain": limit_ns = 400_000.0;
+      "restart": limit_ns = 600_000.0;
       default: limit_ns = 700_000.0;
     endcase
     #(limit_ns);
@@ -1961,6 +2226,8 @@ module fillet_bcc_tb;
       "overrun": test_overrun();
       "resets": test_resets();
       "reset_min": test_reset_min();
+      "drain": test_drain();
+      "restart": test_restart();
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (20) @(negedge core_clk);
