@@ -172,7 +172,14 @@ Runs
        after one record (``seq_error`` is not checked), and a new sweep
        clears them. The run fails at a core clock that could take every
        record within a dwell (three core and four sample cycles within 512
-       sample cycles).
+       sample cycles). Then a sweep of 64 all-zero dwells, each sent 56
+       core cycles after the last beat of the one before, so that every
+       record is weighted before the next arrives, and a further dwell 8
+       core cycles after the last. A record of the further dwell would reach
+       the core while the last record is still weighted. STATUS must read
+       0x801 at the further dwell's last beat plus the transfer time measured
+       on dwell 0, and the sweep must end with STATUS 0x80C and SWEEP_INFO
+       of 64 records, none kept.
      - Interface, Registers and Sweep
    * - ``drain``
      - Requests sent back to back behind an abort or a sample reset while
@@ -290,8 +297,11 @@ Two former survivors are caught by the new runs in the same check:
   ``sweep_id`` saw no difference. ``sweep_wrap`` answered its fifteenth
   start 62 cycles after the sweep ended and 300 ns before the record
   arrived. That sweep had the finished sweep's identifier again, took the
-  record as its own out of sequence and ended on it, and STATUS read 0xA10
-  (``sweep_error`` and ``seq_error``) where the design reads 0x801.
+  record as its own out of sequence and ended on it. The peak pick now drops
+  a record in work when ``s_run`` falls, so the record never leaves the
+  sample side after its sweep has ended, and the mutant passes
+  ``sweep_wrap``, ``sweep_id`` and ``solve_refusal``. It is caught by
+  ``overrun`` instead, as described below.
 - The overrun flag of the record crossing stuck at 0. At the specified clocks
   a record leaves the correlator at most once a dwell (1,041 ns), and the
   handshake of a record is busy for four sample and three core cycles (about
@@ -300,6 +310,21 @@ Two former survivors are caught by the new runs in the same check:
   at 500 ns, where the handshake is busy for more than a dwell. The design
   ends the sweep with STATUS 0xE10 (``overrun``, ``seq_error`` and
   ``sweep_error``), and the mutant with 0xA10, without ``overrun``.
+
+At 1.111 ns no run can show the beam count mutant. The sweep ends about 600
+core cycles after its last record is taken, and the record of a further dwell
+cannot follow sooner than one dwell (938 core cycles) later. At 500 ns the
+weighting of a record (about 53 core cycles, 26.5 us) outlasts a dwell, so
+``overrun`` now sends its further dwell once the record handshake is free, and
+its record reaches the core 5.5 us after the last record, while that record is
+still weighted. The core cannot take a record while it weighs another, so it
+treats the mutant's record as out of sequence, and the sweep ends with STATUS
+0xA10 (``sweep_error`` and ``seq_error``) where the design reads 0x801 and
+then 0x80C. The sign-off mutant check at the working tree of 2026-12-28
+(``signoff run signoff/fillet_bcc.toml -j 3 --only
+lock,design,bench,mutants``) caught 28 of 30 and 19 of 20, with the beam count
+mutant caught by ``overrun``. Its survivors are the three listed above, and
+every run passed with no mutant on.
 
 Checks on the netlist and layout
 --------------------------------
@@ -411,3 +436,16 @@ check with 4 jobs passed lock, design, bench (10 runs), coverage and mutants
 sign-off measures it, on a machine that was also running the flow, against
 the bench's 40 s. Lines were covered to 98.6 % (2,022 of 2,050) and branches
 to 97.3 % (804 of 826).
+
+The spaced sweep of ``overrun`` costs about 8.5 s, because the sample clock
+keeps running through 2 ms of simulated time. In the sign-off mutant check at
+the working tree of 2026-12-28 the twelve runs took 42.7 s together as the
+sign-off measures it, ``overrun`` 8.9 s of it, on a machine that was also
+running the flow (load average about 5). The bench check of commit ``c7ebe27``
+took 25.1 s earlier the same day, with ``overrun`` at 0.24 s. Run three at a
+time at a load average of about 11, alternating with the bench of ``c7ebe27``
+built with the sign-off's Verilator command, the twelve runs took 35.7 s and
+39.4 s against 31.4 s and 30.6 s. The port checks now format their messages
+only on a failure. In a profile of ``sweep_id`` that formatting had taken
+about 6 % of the run. The bench is therefore close to its 40 s when the
+machine is loaded.

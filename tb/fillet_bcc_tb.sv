@@ -162,6 +162,7 @@ module fillet_bcc_tb;
 
   // ports in and around reset
   always @(posedge core_clk) begin
+    bit ok;
     if (!core_rst_n) begin
       core_low <= core_low + 1;
       core_high <= 0;
@@ -172,7 +173,10 @@ module fillet_bcc_tb;
     if (judge_core) begin
       port_check(0, core_rst_n || core_low < 3 || pkt_in_tready === 1'b0, "pkt_in_tready high in core reset");
       port_check(1, core_rst_n || core_low < 3 || pkt_out_tvalid === 1'b0, "pkt_out_tvalid high in core reset");
-      port_check(2, !core_rst_n || core_high >= 2 || pkt_in_tready === 1'b0, $sformatf("pkt_in_tready high at edge %0d after core reset release", core_high + 1));
+      // a message is formatted only on a failure, since formatting at every
+      // edge slows the long runs
+      ok = !core_rst_n || core_high >= 2 || pkt_in_tready === 1'b0;
+      port_check(2, ok, ok ? "" : $sformatf("pkt_in_tready high at edge %0d after core reset release", core_high + 1));
       if (core_rst_n && core_high < 8 && pkt_in_tready === 1'b1 && tready_rise_edge < 0) tready_rise_edge = core_high + 1;
       port_check(3, !core_rst_n || core_high != 4 || pkt_in_tready === 1'b1, "pkt_in_tready still low four edges after core reset release");
     end
@@ -187,6 +191,7 @@ module fillet_bcc_tb;
   always @(posedge smp_clk) begin
     realtime core_for;
     realtime smp_for;
+    bit ok;
     if (!smp_rst_n) begin
       smp_low <= smp_low + 1;
       smp_high <= 0;
@@ -202,10 +207,12 @@ module fillet_bcc_tb;
     smp_for = $realtime - smp_edge_time;
     if (judge_smp) begin
       port_check(4, smp_rst_n || smp_low < 3 || smp_tready === 1'b0, "smp_tready high in sample reset");
-      port_check(5, core_rst_n || core_for < 4 * core_period + 5 * SMP_PERIOD || smp_tready === 1'b0, $sformatf("smp_tready high %.1f ns into a core reset", core_for));
+      ok = core_rst_n || core_for < 4 * core_period + 5 * SMP_PERIOD || smp_tready === 1'b0;
+      port_check(5, ok, ok ? "" : $sformatf("smp_tready high %.1f ns into a core reset", core_for));
       port_check(6, !smp_rst_n || smp_high >= 2 || smp_tready === 1'b0, "smp_tready high right after sample reset release");
       if (smp_rst_n && smp_high < 8 && smp_tready === 1'b1 && smp_tready_rise_edge < 0) smp_tready_rise_edge = smp_high + 1;
-      port_check(7, !(smp_rst_n && smp_for >= 5 * SMP_PERIOD && core_rst_n && core_for >= 4 * core_period + 6 * SMP_PERIOD) || smp_tready === 1'b1, $sformatf("smp_tready low %.1f ns after sample reset and %.1f ns after core reset", smp_for, core_for));
+      ok = !(smp_rst_n && smp_for >= 5 * SMP_PERIOD && core_rst_n && core_for >= 4 * core_period + 6 * SMP_PERIOD) || smp_tready === 1'b1;
+      port_check(7, ok, ok ? "" : $sformatf("smp_tready low %.1f ns after sample reset and %.1f ns after core reset", smp_for, core_for));
     end
   end
 
@@ -1570,6 +1577,9 @@ module fillet_bcc_tb;
   task automatic test_overrun();
     logic [63:0] value;
     bit ok;
+    int spaced_lead;
+    int close_lead;
+    realtime take_time;
     if (3.0 * core_period + 4.0 * SMP_PERIOD <= 512.0 * SMP_PERIOD) begin
       fail($sformatf("a core clock of %.3f ns takes every record within a dwell, so no overrun can occur", core_period));
       return;
@@ -1591,6 +1601,40 @@ module fillet_bcc_tb;
     // a new sweep clears the error bits
     start_sweep(64);
     abort_check(64'h880, "sweep after an overrun");
+
+    // Dwells are spaced so that each record is taken and weighted before the
+    // next arrives. The further dwell follows the last one once the record
+    // handshake is free, so that a record of it would reach the core while the
+    // last record is still weighted.
+    for (int b = 0; b < 65; b++) own_beam(b, 0, 0, 0, 0);
+    spaced_lead = int'($ceil(56.0 * core_period / SMP_PERIOD));
+    close_lead = int'($ceil(8.0 * core_period / SMP_PERIOD));
+    start_sweep(64);
+    for (int b = 0; b < 65; b++) begin
+      start_stream(b, 1, (b == 64) ? close_lead : spaced_lead);
+      wait_stream();
+
+      // record transfer time
+      if (b == 0) begin
+        take_time = 0;
+        for (int k = 0; k < 100 && take_time == 0; k++) begin
+          reg_rd(R_SWEEP_INFO, value);
+          if (value[8:0] >= 1) take_time = $realtime - dwell_end[0];
+        end
+        if (take_time == 0) fail("spaced dwells: record of dwell 0 not taken");
+      end
+    end
+
+    // the sweep must still run when a record of the further dwell could arrive
+    while ($realtime < dwell_end[64] + take_time) @(negedge core_clk);
+    status_rd(value);
+    check_eq(value, 64'h801, "spaced dwells: STATUS when a record of the further dwell could reach the core");
+    note($sformatf("further dwell %.1f ns after the last, its record could reach the core %.1f ns after the last record (record transfer %.1f ns)", dwell_end[64] - dwell_end[63] - 512.0 * SMP_PERIOD, dwell_end[64] - dwell_end[63], take_time));
+    wait_idle(2000, ok);
+    status_rd(value);
+    check_eq(value, 64'h80C, "spaced dwells: STATUS after the sweep");
+    reg_rd(R_SWEEP_INFO, value);
+    check_eq(value, sweep_info(64), "spaced dwells: SWEEP_INFO");
   endtask
 
   // resets in mid-traffic
@@ -2187,7 +2231,8 @@ module fillet_bcc_tb;
       "framing", "resets": limit_ns = 100_000.0;
       "sram": limit_ns = 150_000.0;
       "sweep_id": limit_ns = 450_000.0;
-      "sweep_wrap", "overrun": limit_ns = 400_000.0;
+      "sweep_wrap": limit_ns = 400_000.0;
+      "overrun": limit_ns = 3_000_000.0;
       "workload", "weights": limit_ns = 450_000.0;
       "solve_refusal": limit_ns = 1_000_000.0;
       "drain": limit_ns = 400_000.0;
