@@ -320,7 +320,7 @@ its record reaches the core 5.5 us after the last record, while that record is
 still weighted. The core cannot take a record while it weighs another, so it
 treats the mutant's record as out of sequence, and the sweep ends with STATUS
 0xA10 (``sweep_error`` and ``seq_error``) where the design reads 0x801 and
-then 0x80C. The sign-off mutant check at the working tree of 2026-12-28
+then 0x80C. The sign-off mutant check at the bench of ``0bd77eb``
 (``signoff run signoff/fillet_bcc.toml -j 3 --only
 lock,design,bench,mutants``) caught 28 of 30 and 19 of 20, with the beam count
 mutant caught by ``overrun``. Its survivors are the three listed above, and
@@ -439,7 +439,7 @@ to 97.3 % (804 of 826).
 
 The spaced sweep of ``overrun`` costs about 8.5 s, because the sample clock
 keeps running through 2 ms of simulated time. In the sign-off mutant check at
-the working tree of 2026-12-28 the twelve runs took 42.7 s together as the
+the bench of ``0bd77eb`` the twelve runs took 42.7 s together as the
 sign-off measures it, ``overrun`` 8.9 s of it, on a machine that was also
 running the flow (load average about 5). The bench check of commit ``c7ebe27``
 took 25.1 s earlier the same day, with ``overrun`` at 0.24 s. Run three at a
