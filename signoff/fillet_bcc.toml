@@ -34,6 +34,22 @@ from = ["core_rst_n", "smp_rst_n"]
 modes = ["func"]
 reason = "reset pins are asynchronous and pass through two-stage synchronizers"
 
+# the reset pins in shift mode: scan_mode takes each pin past its own synchronizer, straight to the
+# other domain's crossing reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_xrst.u_core_to_smp.meta"]
+modes = ["shift"]
+reason = "with scan_mode high the core reset pin reaches the sample domain's crossing reset synchronizer, a two-stage synchronizer, without the core's own (Specification, Clocks, modes and resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["smp_rst_n"]
+to = ["u_xrst.u_smp_to_core.meta"]
+modes = ["shift"]
+reason = "with scan_mode high the sample reset pin reaches the core domain's crossing reset synchronizer, a two-stage synchronizer, without the sample domain's own (Specification, Clocks, modes and resets)"
+
 # the crossing resets: each domain's synchronized reset holds the other side of the crossings
 [[crossing]]
 scheme = "reset"
