@@ -344,3 +344,14 @@ estimates.
      - 128,763
      - 54.87% routed
      - ``r24_clock_vt.rst``
+   * - R25
+     - ``72f12d7`` from synthesis (RTL of ``2618415``, shift mode of ``b586b6b``), 12 threads
+     - GDS; sign-off (``--record`` from ``20b907e``): SIGNOFF FAIL (25 passed; failed: crossings, slack, electrical with 47 / 8 / 7 slew pins at SS / TT / FF); run of record from here
+     - -64.6 sign-off (136 endpoints); -212.3 routed before the ECO
+     - -3.379 sign-off
+     - -1.5 sign-off (FF)
+     - none (global route, 15 rounds)
+     - 33,369 after the first pass, none at the end; the ECO's two routes none; sign-off drc and routing pass
+     - 128,752
+     - 55.23% routed
+     - ``r25_new_layout.rst``

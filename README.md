@@ -10,36 +10,47 @@ block, `fillet_bcc`, on ASAP7 at 900 MHz with 13 SRAM macros, built to a
 long-life grade (7% aging derate on top of OCV, 100 ps data and 60 ps clock
 transitions, SLVT capped at 25%).
 
-![Routed layout of run R24 (make picture, from the final report's image): supply straps olive over the signal routing of the core](doc/images/routed.png)
+![Routed layout of run R25 (make picture, from the final report's image): supply straps olive over the signal routing of the core](doc/images/routed.png)
 
 **State: not signed off.** The RTL is complete at full size and passes its
-bench, coverage and mutant bars. It was frozen at commit `59f54f2`, and the
-one change since (`30334a9`, the solve unit's final value registered) quotes
-a failing path. Run R24 is the run of record: its sign-off run (`signoff
-run --record` from `e1ae7a6`) read SIGNOFF FAIL with 26 checks passed,
-among them LVS, DRC beyond a stock block, routing, the clocks, `rtl`,
-power, IR drop and hold in both modes at every corner. Two checks fail by
-small margins: setup at SS misses by 4.4 ps on six endpoints (TNS
--17.2 ps; the enables of four Gram bank 7 port clock gates and two lane
-inputs) and one pin is 1.1 ps over the 100 ps data slew at SS (record
-[runs/r24_clock_vt.rst](runs/r24_clock_vt.rst)). The own layout checks
-still fail on clock slew, core skew, the trunk layers and utilization. The
-table gives R24's figures beside R19's, each from that run's sign-off
-unless marked.
+bench (16 of 16 items, twelve runs), coverage and mutant bars. Commit
+`2618415` repaired four faults of the control: a request decoded while the
+lanes drain after a stop now waits for them, the work of a stopped sweep
+ends with it on both sides of the crossing, a start solve clears an old
+pivot failure, and a solve's end reaches STATUS as the block turns idle. The
+bench runs `drain` and `restart` fail on the RTL before that commit and
+pass on it. Shift mode now times `scan_en` at the shift period (`b586b6b`).
 
-Runs R18 to R24 ran the ECO again on R17's routed database. Its rerouting
-round re-drives the loads of short setup endpoints and of slew misses from
-nearer points of their own buffer trees (`flow/eco_redrive.tcl`) and puts
-buffers along detoured and long nets over the slew limit. The round reads
-the nets that it changes without wires, so its own figures are optimistic:
-R21's round read +1.9 ps and no slew miss, and sign-off read -12.6 ps and
-9 pins. From R23 on the stage repeats the round from an extraction of the
-last round's route (`ECO_RR_ROUNDS`, `flow/eco_extract.tcl`), and R24's
-second round also takes three clock buffers of bank 7's port gates to RVT
-for useful skew (`ECO_CLOCK_VT`). The setup misses come from the placement:
-the address decode for every bank stands at x = 236 to 250 um, beside the
-shared address multiplexer, 120 to 165 um from bank 7's gates.
+Run R25 is the run of record: the flow of `72f12d7` from synthesis, the
+first layout of the repaired RTL (record
+[runs/r25_new_layout.rst](runs/r25_new_layout.rst)). Its sign-off run
+(`signoff run --record` from `20b907e`) read SIGNOFF FAIL with 25 checks
+passed, among them LVS, DRC beyond a stock block, routing, `rtl`, gate
+simulation, the clocks, power and IR drop. Three checks fail: setup at SS
+(-64.6 ps on 136 endpoints), hold at FF (-1.5 ps on 2 endpoints, in both
+modes) and data slew (47 / 8 / 7 pins at SS / TT / FF, in both modes), and
+the crossing check read the reset pins' path in shift mode as unlisted,
+which `0b969da` lists (`signoff run --only crossings` on R25's netlist then
+passed). The own layout checks fail on clock slew, core skew, the trunk
+layers and utilization. The table gives R25's figures beside R24's, each
+from that run's sign-off unless marked.
 
+Run R24 was the last layout of the RTL before the repairs, on R17's
+placement, whose databases are no longer kept: setup -4.4 ps and one slew
+pin at SS after two rerouting rounds of the ECO. The rerouting round
+re-drives the loads of short setup endpoints and of slew misses from nearer
+points of their own buffer trees (`flow/eco_redrive.tcl`) and puts buffers
+along detoured and long nets over the slew limit. It reads the nets that it
+changes without wires, so its own figures are optimistic (R25's first
+round: -30.2 ps, the extraction of its route: -68.4 ps). R24's second round
+also took three clock buffers of R17's tree to RVT for useful skew; those
+names (`ECO_CLOCK_VT`) run at `38bbf61` on R17's routed database and are
+empty from `72f12d7` on, since R25's tree has other buffers.
+
+* Run R25: the flow of `72f12d7` from synthesis to GDS in an empty build
+  folder, 12 threads (`make -f flow/flow.mk finish NUM_CORES=12
+  CPU_SET=0-11`, 3 h 43 min): setup -64.6 ps, hold -1.5 ps at FF, 47 / 8 / 7
+  slew pins; record [runs/r25_new_layout.rst](runs/r25_new_layout.rst).
 * Run R24: R21's ECO result and a second rerouting round of `38bbf61` from
   an extraction of R21's route: three clock buffers to RVT, 26 loads
   re-driven, 17 buffers on slew misses; setup -4.4 ps (6 endpoints) and
@@ -110,63 +121,66 @@ shared address multiplexer, 120 to 165 um from bank 7's gates.
 
 The run table is [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | R24 (R21's ECO result and a second rerouting round of `38bbf61`), sign-off (`--record` from `e1ae7a6`) unless marked | R19 (R17's routed database, ECO of `da98df4`), sign-off (`--record` from `3d963c2`) unless marked | Where |
+| Target | Specification | R25 (the flow of `72f12d7` from synthesis), sign-off (`--record` from `20b907e`) unless marked | R24 (R21's ECO result and a second rerouting round of `38bbf61`), sign-off (`--record` from `e1ae7a6`) unless marked | Where |
 |---|---|---|---|---|
 | Beam cycles, four lanes | at most 536 | 536 | 536 | sign-off bench |
 | Solve cycles, four lanes | under 28,000 | 27,571 | 27,571 | sign-off bench |
-| Diagonal read to first scaled element | at most 20 cycles | 19 (`124184d`, RTL unchanged since) | 19 (`124184d`, RTL unchanged since) | `scripts/rsqrt_latency.py` |
-| Bench items | all pass | 14 of 14 | 14 of 14 | sign-off bench |
-| Coverage, lines / branches | 90% / 90% | 98.6% / 97.3% | 98.6% / 97.3% | sign-off coverage |
+| Diagonal read to first scaled element | at most 20 cycles | 19 (RTL of `2618415`) | 19 (`124184d`, RTL unchanged since) | `scripts/rsqrt_latency.py` |
+| Bench items | all pass | 16 of 16 | 14 of 14 | sign-off bench |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 98.7% | 98.6% / 97.3% | sign-off coverage |
 | Mutants, all / control | 85% / 70% | 93.3% / 95% | 93.3% / 95% | sign-off mutants |
-| Cells after synthesis, macros included | planned size as measured | 128,763 | 128,763 | sign-off size |
-| Mean core clock latency at SS | at most 400 ps (tree acceptance) | 432.5 ps sign-off (mean port register arrival; the tree is R15's, three buffers at RVT) | 432.1 ps sign-off (the tree is R15's) | tree stage / sign-off clocks |
-| Core register latency at SS, own reading |  | 435.9 to 523.1 ps late (own, routed) | 435.9 to 522.9 ps late (own, routed) | `layout_checks` |
-| Clock pin slew | 60 ps at every pin of both trees, every corner | 53.418 ps sign-off (register clock pins); 73.2 ps at SS on 7 first-level buffer inputs (own) | 53.4 ps sign-off (register clock pins); 73.1 ps at SS on 7 first-level buffer inputs (own) | sign-off clocks / `layout_checks` |
-| Port register skew | within the command's bound | 11.6 ps (core func), 30.9 ps (core shift) | 11.3 ps (core func), 30.6 ps (core shift) | sign-off clocks |
-| Core skew at SS with derates, setup / hold | 80 ps | 105.98 / 117.34 ps (own) | 105.7 / 117.2 ps (own); 79.0 ps sign-off figure | `layout_checks` / sign-off clocks |
-| Core reset pin bound, func SS | 0 | core_rst_n +26.5 ps, smp_rst_n +21.1 ps | core_rst_n +27.1 ps, smp_rst_n +21.1 ps | sign-off slack |
-| Setup, func SS / TT / FF | 0 | -4.4 ps (6 endpoints, TNS -17.2 ps) / +68.3 / +91.5 ps (estimate: typical-only SRAM views) | +1.8 / +68.3 / +91.5 ps (estimate: typical-only SRAM views) | sign-off slack |
-| Hold, func SS / TT / FF | 0 | +17.1 / +8.8 / +1.1 ps | +17.1 / +11.0 / +3.1 ps | sign-off slack |
-| Setup / hold, shift, worst corner | 0 | setup +474.3 / +686.6 / +803.6, hold +17.1 / +8.8 / +1.1 ps (SS / TT / FF) | setup +474.3 / +686.6 / +803.6, hold +17.1 / +11.0 / +3.1 ps (SS / TT / FF) | sign-off slack |
-| Data slew at SS / TT / FF | 100 ps | 1 / 0 / 0 pins over, worst 101.1 ps; every port buffered | 15 / 2 / 1 pins over, worst 121.1 ps; every port buffered | sign-off electrical |
-| Static IR drop at SS (estimate: typical-only SRAM models) | 2% | 1.7997% (VSS 1.5924%) | 1.80% (VSS 1.59%) | sign-off ir |
+| Cells after synthesis, macros included | planned size as measured | 128,752 | 128,763 | sign-off size |
+| Mean core clock latency at SS | at most 400 ps (tree acceptance) | 402.7 ps sign-off (mean port register arrival) | 432.5 ps sign-off (mean port register arrival; the tree is R15's, three buffers at RVT) | tree stage / sign-off clocks |
+| Core register latency at SS, own reading |  | 416.6 to 469.1 ps late (own, routed) | 435.9 to 523.1 ps late (own, routed) | `layout_checks` |
+| Clock pin slew | 60 ps at every pin of both trees, every corner | 44.0 ps sign-off (register clock pins); 73.3 ps at SS on 6 pins (own) | 53.418 ps sign-off (register clock pins); 73.2 ps at SS on 7 first-level buffer inputs (own) | sign-off clocks / `layout_checks` |
+| Port register skew | within the command's bound | 15.7 ps (core), 28.4 ps (sample), func SS | 11.6 ps (core func), 30.9 ps (core shift) | sign-off clocks |
+| Core skew at SS with derates, setup / hold | 80 ps | 85.12 / 84.82 ps (own) | 105.98 / 117.34 ps (own) | `layout_checks` / sign-off clocks |
+| Core reset pin bound, func SS | 0 | not read for R25 | core_rst_n +26.5 ps, smp_rst_n +21.1 ps | sign-off slack |
+| Setup, func SS / TT / FF | 0 | -64.6 ps (136 endpoints, TNS -3.38 ns) / +66.9 / +90.5 ps (estimate: typical-only SRAM views) | -4.4 ps (6 endpoints, TNS -17.2 ps) / +68.3 / +91.5 ps (estimate: typical-only SRAM views) | sign-off slack |
+| Hold, func SS / TT / FF | 0 | +19.2 / +9.4 / -1.5 ps (2 endpoints at FF) | +17.1 / +8.8 / +1.1 ps | sign-off slack |
+| Setup / hold, shift, worst corner | 0 | setup +451.5 / +666.9 / +783.4 (`scan_en` timed), hold +19.2 / +9.4 / -1.5 ps (SS / TT / FF) | setup +474.3 / +686.6 / +803.6, hold +17.1 / +8.8 / +1.1 ps (SS / TT / FF) | sign-off slack |
+| Data slew at SS / TT / FF | 100 ps | 47 / 8 / 7 pins over, worst 267.1 ps; the same in shift; every port buffered | 1 / 0 / 0 pins over, worst 101.1 ps; every port buffered | sign-off electrical |
+| Static IR drop at SS (estimate: typical-only SRAM models) | 2% | 1.80% | 1.7997% (VSS 1.5924%) | sign-off ir |
 | Supply connections | every cell's supply pins on their nets | pass | pass | sign-off grid |
-| Power at SS (estimate: typical-only SRAM models) |  | 122.7 mW | 122.6 mW | sign-off power |
-| Global routing overflow | none | none (R17's global route) | none (R17's global route) | flow log |
-| Router markers | none | R17's route; the ECO's two rounds: 0 at the end of each (flow log); sign-off routing passes | R17's route; the ECO's route: 0 after the 3rd iteration (flow log); sign-off routing passes | router log / sign-off routing |
-| DRC beyond a stock block | none | none | none on 130 of 650 windows | sign-off drc |
+| Power at SS (estimate: typical-only SRAM models) |  | 123.0 mW | 122.7 mW | sign-off power |
+| Global routing overflow | none | none | none (R17's global route) | flow log |
+| Router markers | none | 33,369 after the first pass, none at the end; the ECO's two routes: none at the end (flow log); sign-off routing passes | R17's route; the ECO's two rounds: 0 at the end of each (flow log); sign-off routing passes | router log / sign-off routing |
+| DRC beyond a stock block | none | none | none | sign-off drc |
 | LVS | clean | pass | pass | sign-off lvs |
 | Antennas | none | N/A: no antenna rules for this kit | N/A: no antenna rules for this kit | sign-off antenna |
-| RTL against the layout | pass | pass (17571 of 18096 registers' next states proved equal to the RTL) | pass (7 of 7; 525 of 55,280 compare points rest on random cycles) | sign-off rtl |
-| Equivalence, gate simulation, crossings, structure | pass | pass | pass | sign-off |
+| RTL against the layout | pass | pass (525 of 55,280 compare points rest on random cycles) | pass (17571 of 18096 registers' next states proved equal to the RTL) | sign-off rtl |
+| Equivalence, gate simulation, crossings, structure | pass | pass, but crossings: the reset pins in shift mode unlisted at `20b907e`; listed at `0b969da`, where `--only crossings` passes 11 of 11 | pass | sign-off |
 | Scan shift, four-state | pass | pass (8 chains, 17,807 flops) / pass, on the RTL | pass (8 chains, 17,807 flops) / pass, on the RTL | own checks |
-| SLVT share | at most 25% | 3.39% (own) | 3.30% (own) | `layout_checks` |
-| Utilization, routed | at most 53% | 54.87% (own) | 54.84% (own) | `layout_checks` |
-| Clock trunk layers | M6 and M7 only | 704 um of core trunk wire off M6 and M7 (own) | 703 um of core trunk wire off M6 and M7 (own) | `layout_checks` |
+| SLVT share | at most 25% | 3.75% (own) | 3.39% (own) | `layout_checks` |
+| Utilization, routed | at most 53% | 55.23% (own) | 54.87% (own) | `layout_checks` |
+| Clock trunk layers | M6 and M7 only | 561 um of core trunk wire off M6 and M7 (own) | 704 um of core trunk wire off M6 and M7 (own) | `layout_checks` |
 | Hand-off views | from a signed-off layout | not made (no signed-off layout) | not made (no signed-off layout) | `make views` |
 
 Closed: the specification and reference model, the schedule proofs, the
-full-size RTL at four lanes, the bench with the cycle goals, coverage and
-mutants (three survivors left), the constraints in both modes with every
-exception reasoned and every crossing listed, scan stitching, the floorplan,
-taps, macros and power grid, the clock structure (one gating level, local
-leaf gates, no delay chains, a spine of equal branches above them), a global
-route without overflow, detailed routing to no markers, DRC beyond a stock
-block and LVS, hold in both modes at every corner (setup too in run R19), a buffer at
-every port, every cell's supply pins on their nets, IR drop under 2%, the
-hand-off view scripts with their read-back, and the integration notes.
+full-size RTL at four lanes with the repairs of `2618415`, the bench with
+the cycle goals, coverage and mutants (three survivors left), the
+constraints in both modes with every exception reasoned (`scan_en` timed in
+shift mode), scan stitching, the floorplan, taps, macros and power grid,
+the clock structure (one gating level, local leaf gates, no delay chains, a
+spine of equal branches above them), a global route without overflow,
+detailed routing to no markers, DRC beyond a stock block and LVS, a buffer
+at every port, every cell's supply pins on their nets, IR drop under 2%,
+the hand-off view scripts with their read-back, and the integration notes.
 
-Open, each in `signoff/pending` with its figure (run R24 unless named):
-setup at SS (-4.4 ps on six endpoints; run R19 met it by 1.8 ps with the
-route of that run), data slew (one pin 1.1 ps over 100 ps at SS), clock
-slew (73.2 ps on 7 first-level buffer inputs, own check), core skew
-(105.98 / 117.34 ps against 80, own check), the trunk layers (704 um of
-clock wire off M6 and M7, own check), routed utilization (54.87% against
-53%), the mean core latency against the tree's acceptance figure of 400 ps
-(432.1 ps at SS in run R19's sign-off), views of a passing layout, and
-three surviving mutants. A make from a clean checkout has not been run
-since these runs: R17's placement and tree came from runs R12 to R15 with
-their own commits and thread counts, so such a make builds a new layout.
+Open, each in `signoff/pending` with its figure (run R25 unless named):
+setup at SS (-64.6 ps on 136 endpoints), hold at FF (-1.5 ps on two
+endpoints into the beam memory, in func and shift; hold met in R24), data
+slew (47 / 8 / 7 pins at SS / TT / FF in both modes), clock slew (73.3 ps
+on 6 pins, own check), core skew (85.12 / 84.82 ps against 80, own check),
+the trunk layers (561 um of core clock wire off M6 and M7, own check),
+routed utilization (55.23% against 53%), views of a passing layout, and
+three surviving mutants. The crossing check failed in R25's sign-off on the
+reset pins' path in shift mode; `0b969da` lists it and the crossing check
+alone passes on R25's netlist, but no whole sign-off run has been made
+since. The bench's twelve runs took 42.7 s together in a mutant check on a
+loaded machine (the bench's own bound is 40 s) and 27.5 s in R25's
+sign-off. R25's ECO rounds do not converge: each round's own reading is
+optimistic and the setup repair at global route left 631 endpoints.
 The ECO's rerouting round (`flow/eco_reroute.tcl`, `flow/eco_route.tcl`)
 routes in a process of its own per try, which got past DRT-1231 in runs R16
 and R17, and runs with its repair off (`ECO_RR_REPAIR = 0`, from run R16):
