@@ -268,27 +268,6 @@ export ECO_REDRIVE_PS_PER_UM = 0.5
 export ECO_REDRIVE_GAIN_PS = 20
 export ECO_REDRIVE_INVERTER = INVx3_ASAP7_75t_SL
 export ECO_REDRIVE_INVERTER_PS = 15
-# Useful skew at clock gates (eco_gate_skew.tcl), ahead of the re-driving: the clock gates whose
-# enable is short of ECO_GATE_SKEW_MARGIN, grouped by their clock net, get one ECO_GATE_SKEW_BUFFER
-# ahead of their clock pins, kept only where their enables gain, the paths launched by their
-# registers keep the margin and hold keeps ECO_HOLD_MARGIN. In run R18 the enables of Gram bank
-# 7's port clock gates u_cell_3 to u_cell_8 missed setup at SS by up to 8.0 ps after re-driving
-# (the enable's buffers run round bank pair 4/5, with no point of their tree near the gates), while
-# the paths launched by the gates' registers had 656 to 716 ps to spare at SS and hold at their
-# inputs 36 to 73 ps. The margin is above the round's own 5 ps since re-driving other loads of an
-# enable tree adds wire to it, which in R18 cost those gates 10 to 14 ps that the round, without
-# the new nets' parasitics, did not see. A trial on R17's database with sign-off's SS extraction
-# took every one of the seven buffers back: the enables gained 33 to 42 ps, but hold at the gates'
-# registers fell by 42 to 131 ps (to -93 ps), more than the enables gained. Read on one gate
-# (bank 7's u_cell, sign-off's SS extraction): the BUFx2 RVT took 54.5 ps on the late clock and
-# about 37 ps on the early one (derates, and its 47 ps edge into the gate), and the tightest hold
-# behind the gate is a scan path (bank 3's wdata_q[52] to bank 7's addr_q[1]/SI, 45.4 ps), which
-# fell to -8.9 ps. With BUFx2 SLVT on R18's database (its partial sign-off run's SS extraction) the
-# enables gained 22 to 31 ps and hold at the gates' registers fell by 30 to 106 ps; one buffer of
-# six (one gate) was kept. A buffer's delay is too coarse here, so the step is off.
-export ECO_GATE_SKEW = 0
-export ECO_GATE_SKEW_MARGIN = 15
-export ECO_GATE_SKEW_BUFFER = BUFx2_ASAP7_75t_R
 # With ECO_RR_DETOUR = 1 (and ECO_RR_REPAIR = 0) the rerouting round buffers detoured nets over the
 # slew limit along their routed paths (detour_lib.tcl, with the ECO_DETOUR_ settings below) and
 # repairs nothing else; loads with less than ECO_DETOUR_SETUP_FLOOR ps of setup slack are left.
@@ -302,18 +281,6 @@ export ECO_GATE_SKEW_BUFFER = BUFx2_ASAP7_75t_R
 # speeds the load.
 export ECO_RR_DETOUR = 1
 export ECO_DETOUR_SETUP_FLOOR = 5
-# Clock trunk nets on M6 and M7 (eco_trunk_guides.tcl): with ECO_TRUNK_GUIDES = 1 the rerouting
-# round takes the wires off every trunk net (every load a buffer, inverter or clock gate) with wire
-# off M6 and M7 beyond ECO_TRUNK_ACCESS_UM of its pins, and draws its guides again on M6 and M7
-# (the boxes at its pins keep their layers). The global route put these nets' guides partly on M5
-# and M4 although its clock range is M6 and M7 (route_layers.tcl): in run R17
-# core_clk_tree_s4_r1011_t0_out had 22 guide boxes on M5 and 39 um of routed wire there. On R17's
-# routed database the step found 91 such nets with 770.6 um of wire off those layers, the own
-# layout check's figure (703.4 um of core trunk, 67.2 um of sample trunk); it has not been routed
-# yet, and it routes clock nets again after the Vt round has fixed hold (+3.1 ps at FF in R17), so
-# it is off.
-export ECO_TRUNK_GUIDES = 0
-export ECO_TRUNK_ACCESS_UM = 1.5
 # Detoured nets: a load over the slew limit whose routed path is at least ECO_DETOUR_MIN_UM and
 # ECO_DETOUR_RATIO times the pins' distance takes a buffer every ECO_DETOUR_SEGMENT_UM along the
 # path. On R14's routed database 405 of the 466 pins over the limit lay on such paths.
@@ -337,17 +304,14 @@ export ECO_DETOUR_BUFFER = BUFx4f_ASAP7_75t_SL
 # the first round reads the nets that it changes without wires, so its own figures are optimistic.
 # A later round stops the stage where its input meets every timing and slew limit already.
 export ECO_RR_ROUNDS = 2
-# Useful skew by Vt in the second round: on run R21's sign-off extraction the enables of Gram bank
-# 7's port clock gates missed setup by up to 12.6 ps at SS (u_cell_3 to u_cell_12); the gates' clock
-# buffers core_clk_tree_s4_r1011_l8 (u_cell_4 to u_cell_8), core_clk_tree_s4_r1101_l4 (u_cell_9,
-# u_cell_10) and core_clk_tree_s4_r1101_l5 (u_cell_11, u_cell_12) taken one at a time from SLVT to
-# RVT delayed those gates by about 10 ps, left the worst setup elsewhere unchanged and the worst
-# hold at FF at 0.76, 2.79 and 2.00 ps (3.13 before). The buffer of u_cell_3
-# (core_clk_tree_s4_r1011_l7) gained nothing and stays. Those pairs belong to R17's tree: the tree
-# of the placement from synthesis (run R25) has no core_clk_tree_s4_r1101_l5, and its l8 and l4
-# drive other gates, so the list is empty until this layout's own extraction names the buffers.
-export ECO_CLOCK_VT =
-export ECO_CLOCK_VT_ROUND = 2
+# With ECO_RR_HOLD = 1 each rerouting round gives hold misses short of ECO_HOLD_MARGIN hold buffers
+# (eco_reroute.tcl); with ECO_RR_SIZE = 1 it sizes up the cells of short setup paths, with no
+# buffer. With ECO_FINAL_VT = 1 a last Vt round follows the rerouting rounds, on an extraction of
+# the last one's route (eco_vt_final.tcl), with at most ECO_FINAL_VT_ITERATIONS setup moves.
+export ECO_RR_HOLD = 1
+export ECO_RR_SIZE = 0
+export ECO_FINAL_VT = 1
+export ECO_FINAL_VT_ITERATIONS = 1000
 export ECO_RR_SLEW_MARGIN_PS = 4
 export ECO_RR_LONG_MIN_UM = 30
 export ECO_RR_LONG_SEGMENT_UM = 25

@@ -3,11 +3,12 @@
 #  1. load ECO_RR_IN (the routed database with the Vt swaps) and read ECO_RR_SPEF, the extraction
 #     that the Vt round made of the same wires, for each corner
 #  2. take the fillers out and start the global router's incremental mode
-#  3. with ECO_GATE_SKEW = 1, delay the clock of clock gates whose enables are short (eco_gate_skew.tcl);
-#     with ECO_REDRIVE = 1, re-drive the loads of short setup endpoints and of slew misses from a
+#  3. with ECO_REDRIVE = 1, re-drive the loads of short setup endpoints and of slew misses from a
 #     nearer point of their own repeater tree (eco_redrive.tcl); with ECO_RR_REPAIR = 1, buffer the
 #     detoured nets whose pins miss the slew limit (detour_lib.tcl), then repair slew and
-#     capacitance, setup (sizing and buffers) and hold with the extracted parasitics
+#     capacitance, setup (sizing and buffers) and hold with the extracted parasitics; with
+#     ECO_RR_REPAIR = 0, ECO_RR_DETOUR, ECO_RR_SIZE and ECO_RR_HOLD choose the buffers on detoured
+#     and long nets, the sizing of short setup paths and the hold buffers alone
 #  4. legalize only the new and resized cells (the rest LOCKED), drop the wires of every net whose
 #     pins changed or whose cells were added, resized or moved, and end the incremental mode, which
 #     routes those nets globally and gives them guides (the round of run R13, which copied the split
@@ -23,7 +24,6 @@ source $::env(FLOW_DIR)/eco_lib.tcl
 source $::env(FLOW_DIR)/slvt.tcl
 source $::env(FLOW_DIR)/detour_lib.tcl
 source $::env(FLOW_DIR)/eco_redrive.tcl
-source $::env(FLOW_DIR)/eco_gate_skew.tcl
 
 load_design [eco_env ECO_RR_IN 6_1_fill.odb] 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -127,14 +127,6 @@ global_route -start_incremental -allow_congestion
 set_dont_use $::env(DONT_USE_CELLS)
 slvt_allow
 
-# Useful skew at clock gates whose enable is short of ECO_GATE_SKEW_MARGIN (eco_gate_skew.tcl), with
-# the extraction's timing, before any other change of this round.
-if { [eco_env ECO_GATE_SKEW 0] } {
-  eco_gate_skew [eco_env ECO_GATE_SKEW_MARGIN 20] [eco_env ECO_HOLD_MARGIN 3] \
-    [eco_env ECO_GATE_SKEW_BUFFER BUFx2_ASAP7_75t_R] $::env(REPORTS_DIR)/6_0_eco_[eco_env ECO_RR_TAG rr]_gate_skew.rpt
-  eco_figures rr_after_gate_skew
-}
-
 # The data slew limit of the constraints, read from their text, and with ECO_RR_SLEW_MARGIN_PS a
 # tighter one for the re-driving and the buffers of this round: the final report's extraction and
 # sign-off read some pins 0.2 to 4 ps slower than this round's estimate does (run R19: three flop
@@ -162,30 +154,6 @@ if { $slew_target < $slew_limit } {
 # endpoints short of ECO_SETUP_MARGIN and, with ECO_REDRIVE_SLEW = 1, the loads over the slew limit.
 # A later pass takes the endpoints that the earlier moves left short (in run R18 bank 7's other port
 # gates, at the end of the tree that the first moves had loaded).
-# Useful skew by Vt on named clock buffers (ECO_CLOCK_VT, instance:Vt pairs) in round
-# ECO_CLOCK_VT_ROUND: the same footprint, so the buffer keeps its wires. The pairs are chosen from
-# a sign-off extraction of the last round's route, where the capture gates' enables miss setup
-# and every other path through the buffer's loads keeps its setup and hold (see config.mk).
-if { [eco_env ECO_RR_ROUND 1] == [eco_env ECO_CLOCK_VT_ROUND 0] } {
-  foreach pair [eco_env ECO_CLOCK_VT ""] {
-    lassign [split $pair :] name vt
-    set inst [sta::find_instance $name]
-    if { $inst eq "NULL" || $inst eq "" } {
-      error "eco: clock buffer $name of ECO_CLOCK_VT is not in the design"
-    }
-    set cell [eco_vt_cell [$inst liberty_cell] $vt]
-    if { $cell eq "" } {
-      error "eco: no $vt cell for $name ([get_name [$inst liberty_cell]])"
-    }
-    puts "eco: round rr clock buffer $name from [get_name [$inst liberty_cell]] to [get_name $cell]"
-    # the tree's cells are dont_touch; the swap changes no pin or wire
-    set db_inst [sta::sta_to_db_inst $inst]
-    $db_inst setDoNotTouch 0
-    replace_cell $inst $cell
-    $db_inst setDoNotTouch 1
-  }
-  eco_figures rr_after_clock_vt
-}
 
 if { [eco_env ECO_REDRIVE 0] && [eco_env ECO_RR_ROUND 1] <= [eco_env ECO_REDRIVE_LAST_ROUND 99] } {
   for { set pass 1 } { $pass <= [eco_env ECO_REDRIVE_PASSES 1] } { incr pass } {
@@ -233,7 +201,26 @@ if { [eco_env ECO_RR_REPAIR 1] } {
     }
     eco_figures rr_after_detour
   }
-  puts "eco: round rr without repair (ECO_RR_REPAIR = 0)"
+  # With ECO_RR_SIZE = 1 the cells of setup paths short of ECO_SETUP_MARGIN are sized up or swapped
+  # in Vt, with no buffer: a resized cell keeps its nets, which are routed again. On run R25's
+  # sign-off extraction the worst setup paths ran through BUFx3 repeaters and AND4x1 and OR2x2
+  # gates, at RVT and LVT, on paths of up to 400 um.
+  if { [eco_env ECO_RR_SIZE 0] } {
+    repair_timing -setup -verbose -setup_margin [eco_env ECO_SETUP_MARGIN 5] -sequence "sizeup,vt_swap" \
+      -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
+      -max_iterations [eco_env ECO_SIZE_ITERATIONS 100] -repair_tns 100
+    eco_figures rr_after_size
+  }
+  # With ECO_RR_HOLD = 1 the hold misses short of ECO_HOLD_MARGIN take hold buffers (the resizer's
+  # hold repair, which keeps setup): on run R25's routed database two paths at FF, u_weight.yi[3]
+  # to the beam memory's wd_in[43], missed by 1.5 ps after every round, the Vt round's hold swaps
+  # on them having been taken back for setup.
+  if { [eco_env ECO_RR_HOLD 0] } {
+    repair_timing -hold -verbose -hold_margin [eco_env ECO_HOLD_MARGIN 3] \
+      -max_iterations [eco_env ECO_HOLD_ITERATIONS 300]
+    eco_figures rr_after_hold
+  }
+  puts "eco: round rr without the full repair (ECO_RR_REPAIR = 0)"
 }
 if { $slew_target < $slew_limit } {
   puts "eco: round rr after its changes: [sta::max_slew_violation_count] pins over $slew_target ps"
@@ -303,13 +290,6 @@ foreach net [$block getNets] {
 puts "eco: round rr: [llength $touched] nets touched, $open nets to route, $unguided of them without guides"
 if { $unguided > 0 } {
   error "eco: $unguided nets to route have no guides"
-}
-
-# With ECO_TRUNK_GUIDES = 1 the clock trunk nets with wire off M6 and M7 lose their wires and take
-# guides on M6 and M7 (eco_trunk_guides.tcl); the detailed route that follows routes them.
-if { [eco_env ECO_TRUNK_GUIDES 0] } {
-  source $::env(FLOW_DIR)/eco_trunk_guides.tcl
-  eco_trunk_guides {core_clk smp_clk} [eco_env ECO_TRUNK_ACCESS_UM 1.5]
 }
 
 orfs_write_db $::env(RESULTS_DIR)/[eco_env ECO_RR_PLACED 6_0_eco_rr_placed.odb]
