@@ -355,3 +355,14 @@ estimates.
      - 128,752
      - 55.23% routed
      - ``r25_new_layout.rst``
+   * - R26
+     - ``872afb2`` from synthesis, 12 threads (R25's flow to the route; the ECO with a final Vt round and hold buffers)
+     - ECO's first rerouting round; stopped, no final database and no sign-off
+     - -212.3 routed before the ECO; -337.5 after the first Vt round's slew swaps (as R25)
+     - -5.129 (the ECO's reading)
+     - -1.5 (the ECO's reading, as R25)
+     - none (global route, as R25)
+     - 33,369 after the first pass (as R25)
+     - 128,752
+     - not read
+     - ``r26_final_vt.rst``

@@ -13,113 +13,32 @@ transitions, SLVT capped at 25%).
 ![Routed layout of run R25 (make picture, from the final report's image): supply straps olive over the signal routing of the core](doc/images/routed.png)
 
 **State: not signed off.** The RTL is complete at full size and passes its
-bench (16 of 16 items, twelve runs), coverage and mutant bars. Commit
-`2618415` repaired four faults of the control: a request decoded while the
-lanes drain after a stop now waits for them, the work of a stopped sweep
-ends with it on both sides of the crossing, a start solve clears an old
-pivot failure, and a solve's end reaches STATUS as the block turns idle. The
-bench runs `drain` and `restart` fail on the RTL before that commit and
-pass on it. Shift mode now times `scan_en` at the shift period (`b586b6b`).
+bench (16 of 16 items, twelve runs), coverage and mutant bars.
 
-Run R25 is the run of record: the flow of `72f12d7` from synthesis, the
-first layout of the repaired RTL (record
-[runs/r25_new_layout.rst](runs/r25_new_layout.rst)). Its sign-off run
-(`signoff run --record` from `20b907e`) read SIGNOFF FAIL with 25 checks
-passed, among them LVS, DRC beyond a stock block, routing, `rtl`, gate
-simulation, the clocks, power and IR drop. Three checks fail: setup at SS
+Run R25 is the run of record: the flow of `72f12d7` from synthesis to GDS
+(record [runs/r25_new_layout.rst](runs/r25_new_layout.rst)). Its sign-off
+run (`signoff run --record` from `20b907e`) read SIGNOFF FAIL with 25
+checks passed, among them LVS, DRC beyond a stock block, routing, `rtl`,
+gate simulation, the clocks, power and IR drop. It fails setup at SS
 (-64.6 ps on 136 endpoints), hold at FF (-1.5 ps on 2 endpoints, in both
-modes) and data slew (47 / 8 / 7 pins at SS / TT / FF, in both modes), and
-the crossing check read the reset pins' path in shift mode as unlisted,
-which `0b969da` lists (`signoff run --only crossings` on R25's netlist then
-passed). The own layout checks fail on clock slew, core skew, the trunk
-layers and utilization. The table gives R25's figures beside R24's, each
-from that run's sign-off unless marked.
+modes), data slew (47 / 8 / 7 pins at SS / TT / FF, in both modes) and the
+crossing check on the reset pins' path in shift mode, which the sign-off
+configuration lists from `0b969da` (`signoff run --only crossings` on R25's
+netlist passes 11 of 11). The own layout checks fail on clock slew, core
+skew, the trunk layers and utilization. The table gives R25's figures
+beside those of R24, the last layout of the RTL before the control repairs
+of `2618415` (R17's placement), each from that run's sign-off unless marked.
 
-Run R24 was the last layout of the RTL before the repairs, on R17's
-placement, whose databases are no longer kept: setup -4.4 ps and one slew
-pin at SS after two rerouting rounds of the ECO. The rerouting round
-re-drives the loads of short setup endpoints and of slew misses from nearer
-points of their own buffer trees (`flow/eco_redrive.tcl`) and puts buffers
-along detoured and long nets over the slew limit. It reads the nets that it
-changes without wires, so its own figures are optimistic (R25's first
-round: -30.2 ps, the extraction of its route: -68.4 ps). R24's second round
-also took three clock buffers of R17's tree to RVT for useful skew; those
-names (`ECO_CLOCK_VT`) run at `38bbf61` on R17's routed database and are
-empty from `72f12d7` on, since R25's tree has other buffers.
+The flow from `872afb2` on adds to the routed ECO a final Vt round on an
+extraction of the last rerouting round's route and hold buffers in the
+rerouting rounds. Run R26 repeated R25's flow to the detailed route
+(the same synthesis area and 33,369 markers after the first pass); its ECO
+with these steps has not run to its end, so no figure of this page comes
+from it (record [runs/r26_final_vt.rst](runs/r26_final_vt.rst)).
 
-* Run R25: the flow of `72f12d7` from synthesis to GDS in an empty build
-  folder, 12 threads (`make -f flow/flow.mk finish NUM_CORES=12
-  CPU_SET=0-11`, 3 h 43 min): setup -64.6 ps, hold -1.5 ps at FF, 47 / 8 / 7
-  slew pins; record [runs/r25_new_layout.rst](runs/r25_new_layout.rst).
-* Run R24: R21's ECO result and a second rerouting round of `38bbf61` from
-  an extraction of R21's route: three clock buffers to RVT, 26 loads
-  re-driven, 17 buffers on slew misses; setup -4.4 ps (6 endpoints) and
-  1 / 0 / 0 slew pins at SS / TT / FF in sign-off; record
-  [runs/r24_clock_vt.rst](runs/r24_clock_vt.rst).
-* Run R23: R21's ECO result and a second rerouting round from an
-  extraction of R21's route that re-drove every load along the worst paths
-  (`06ab841`): +5.1 ps and no slew miss in the round's own reading, -74.1 ps
-  and 36 slew pins in the next extraction; stopped, and path re-driving is
-  off; record [runs/r23_path_redrive.rst](runs/r23_path_redrive.rst).
-* Run R22: R21's ECO with the trunk nets' guides drawn again on M6 and M7;
-  stopped before its detailed route, so `flow/eco_trunk_guides.tcl` is
-  still not routed.
-* Run R21: R17's routed database and the ECO of `2feac65`: one rerouting
-  round working to 96 ps, with buffers along long paths as well as
-  detoured ones; sign-off (`--record` from `113f3ea`) read SIGNOFF FAIL
-  with 26 passed, setup -12.6 ps at SS on bank 7's port gate enables (the
-  round's own reading: +1.9 ps, since it reads the nets it changes without
-  wires) and 9 / 1 / 0 slew pins; record
-  [runs/r21_slew_aim.rst](runs/r21_slew_aim.rst).
-* Run R20: R19's ECO with the detour buffers reaching loads with 5 ps of
-  setup slack and shorter detours (`9715346`; 6 slew misses left in the
-  round's own reading); its route stopped three times on DRT-1231 (a
-  third pin in its third try) and its fourth try was stopped unfinished, so
-  it has no sign-off figure; record [runs/r20_detour_floor.rst](runs/r20_detour_floor.rst).
-* Run R19: R17's routed database and the ECO of `da98df4`: the Vt round,
-  then the rerouting round with the re-driving (20 loads, one new inverter,
-  18 buffers removed), 42 buffers along detoured nets and the V1 corner
-  mend; record [runs/r19_detour_eco.rst](runs/r19_detour_eco.rst).
-* Run R18: R17's routed database and the ECO of `1da49df` (re-driving
-  alone); partial sign-off run; record
-  [runs/r18_redrive.rst](runs/r18_redrive.rst).
-* Run R17: R15's placement and tree and the flow of `3cad3bb` from the
-  global route on: after the stage's repairs, buffers along the nets that
-  its incremental routes sent round a Gram bank pair, three rounds with the
-  global route's parasitics (`flow/grt_detours.tcl`: 584 pins over the slew
-  limit to none in that reading, 820 buffers, setup -74.5 to -124.2 ps
-  there); the ECO of `789fbe8` (the Vt round, then the V1 corner mend);
-  record [runs/r17_grt_detours.rst](runs/r17_grt_detours.rst).
-* Run R16: R15's routed database and the ECO of `6348226`, whose rerouting
-  round buffers detoured nets, repairs and routes again in processes of its
-  own: the route converged (none of 12,037 markers left after the 4th
-  iteration) and no V1.S.2 marker was left, but sign-off read setup
-  -565.3 ps and 228 slew pins, from the round's own new nets sent round the
-  bank pairs and twelve HB1xp67 cells that its process had not barred;
-  record [runs/r16_eco_route.rst](runs/r16_eco_route.rst).
-* Run R15: run R14's placement and the flow of `2e15345` from the tree on
-  (the reset port buffers' supply pins connected), the Vt-only ECO of
-  `e4eb765`. Its layout repeats R14's but for those supply connections. A
-  rerouting ECO round (`flow/eco_reroute.tcl`: buffers along detoured nets,
-  sizing, the changed nets routed again, V1 corner spacing kept) was tried on
-  R14's and R15's routed databases and is set off: its detailed route stopped
-  on DRT-1231, and the retry in the same session left 6,490 markers.
-* Run R14: run R13's placement (run R12's, the flow of `1856380` from
-  synthesis) and the flow of `5971759` from the tree on: a port buffer at
-  each reset pin, four first-level buffers a tap buffer, data nets repaired
-  again at global route with its parasitics (5,854 buffers), hold there to
-  10 ps, and an ECO whose Vt round also swaps slew-violating drivers to SLVT
-  and the cells of hold-short paths to RVT (1,349 swaps; no wire changes);
-  record [runs/r14_grt_repair.rst](runs/r14_grt_repair.rst).
-* Run R13: R12's placement, the tree and routing of `3d00e1e` (two
-  first-level buffers a tap buffer), the Vt-only ECO of `42c9adc`; record
-  [runs/r13_eco.rst](runs/r13_eco.rst).
-* Run R10, the flow of `d49c9d3` from synthesis: the spine tree without
-  repeaters, no ECO; record [runs/r8_spine.rst](runs/r8_spine.rst).
-* Run R4, the flow of `a5542a4`: the tree builder's tree, 1 ns long; record
-  [runs/r4_clock_groups.rst](runs/r4_clock_groups.rst).
-
-The run table is [runs/runs.rst](runs/runs.rst).
+The runs and their records are in [runs/runs.rst](runs/runs.rst). ECO steps
+that the flow no longer runs are in `flow/retired`, whose README names the
+commit at which each runs.
 
 | Target | Specification | R25 (the flow of `72f12d7` from synthesis), sign-off (`--record` from `20b907e`) unless marked | R24 (R21's ECO result and a second rerouting round of `38bbf61`), sign-off (`--record` from `e1ae7a6`) unless marked | Where |
 |---|---|---|---|---|
@@ -181,21 +100,18 @@ since. The bench's twelve runs took 42.7 s together in a mutant check on a
 loaded machine (the bench's own bound is 40 s) and 27.5 s in R25's
 sign-off. R25's ECO rounds do not converge: each round's own reading is
 optimistic and the setup repair at global route left 631 endpoints.
-The ECO's rerouting round (`flow/eco_reroute.tcl`, `flow/eco_route.tcl`)
-routes in a process of its own per try, which got past DRT-1231 in runs R16
-and R17, and runs with its repair off (`ECO_RR_REPAIR = 0`, from run R16):
-it re-drives loads from nearer points of their own buffer trees
-(`flow/eco_redrive.tcl`), buffers the detoured nets over the slew limit
-(`ECO_RR_DETOUR = 1`) and mends the V1 corner pairs
-(`flow/v1_corner.tcl`); the buffers for the detoured nets are first placed
-at global route (`flow/grt_detours.tcl`, run R17). The round runs twice,
-the second time from an extraction of the first one's route. Three further
-ECO steps are written and off: re-driving every load along the worst paths
-(`ECO_REDRIVE_PATHS`, run R23: -74.1 ps in the next extraction), useful skew at clock gates (`flow/eco_gate_skew.tcl`,
-taken back wherever tried, since a buffer's delay cost hold behind the
-gates more than the enables gained) and the trunk nets' guides drawn again
-on M6 and M7 (`flow/eco_trunk_guides.tcl`, not routed yet: run R22 was
-stopped before its route).
+The ECO (`flow/eco.tcl`) runs a Vt round on the routed database, then two
+rerouting rounds (`flow/eco_reroute.tcl`, each route in processes of its own,
+`flow/eco_route.tcl`), the second from an extraction of the first one's
+route, then a final Vt round on an extraction of the last route
+(`flow/eco_vt_final.tcl`). A rerouting round re-drives loads from nearer
+points of their own buffer trees (`flow/eco_redrive.tcl`), buffers detoured
+and long nets over the slew limit, gives hold misses hold buffers
+(`ECO_RR_HOLD = 1`) and mends the V1 corner pairs (`flow/v1_corner.tcl`);
+its full repair (`ECO_RR_REPAIR`), its sizing (`ECO_RR_SIZE`) and re-driving
+every load along the worst paths (`ECO_REDRIVE_PATHS`, run R23: -74.1 ps in
+the next extraction) are off. The buffers for detoured nets are first placed
+at global route (`flow/grt_detours.tcl`).
 Found and not explained: with the SLVT LEF in the database through
 placement, two scan inputs (`u_regs.cfg_noise_floor[11]`,
 `u_regs.cfg_pivot_floor[25]`) come out unconstrained, so the flow adds SLVT
