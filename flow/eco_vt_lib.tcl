@@ -23,7 +23,9 @@ proc eco_vt_free { inst } {
 
 # Data slew by Vt: the driver of every pin over the limit takes SLVT, whose stronger output gives a
 # sharper edge on the same wire. Nets whose driver is SLVT already need a buffer, which this stage
-# does not route. Returns the instances swapped.
+# does not route. A swap that takes the worst setup slack below both its value before the swap and
+# ECO_SETUP_MARGIN is taken back at once; the log names the ECO_SLEW_VT_REPORT worst of them.
+# Returns the instances swapped.
 proc eco_slew_vt { } {
   set report $::env(REPORTS_DIR)/6_0_eco_slew.rpt
   report_check_types -max_slew -violators > $report
@@ -59,6 +61,8 @@ proc eco_slew_vt { } {
   close $in
   set swapped {}
   set already 0
+  set setup_margin [eco_env ECO_SETUP_MARGIN 5]
+  set taken_back {}
   foreach name [dict keys $drivers] {
     set inst [sta::find_instance $name]
     if { $inst eq "NULL" || ![eco_vt_free $inst] } {
@@ -73,11 +77,29 @@ proc eco_slew_vt { } {
     if { $faster eq "" || [get_property $faster dont_use] } {
       continue
     }
+    set setup_before [worst_slack -max]
     replace_cell $inst $faster
+    set setup_after [worst_slack -max]
+    if { $setup_after < $setup_before && $setup_after < $setup_margin } {
+      replace_cell $inst $cell
+      lappend taken_back [list [expr { $setup_after - $setup_before }] [get_full_name $inst] \
+        [get_name $cell] [get_name $faster]]
+      continue
+    }
     lappend swapped [get_full_name $inst]
   }
   puts "eco: $pins pins over the slew limit, [dict size $drivers] drivers, [llength $swapped] swapped\
-    to SLVT, $already SLVT already"
+    to SLVT, $already SLVT already, [llength $taken_back] taken back for setup"
+  set shown 0
+  foreach back [lsort -real -index 0 $taken_back] {
+    if { $shown >= [eco_env ECO_SLEW_VT_REPORT 10] } {
+      break
+    }
+    lassign $back loss name from to
+    puts [format "eco: slew swap taken back: %s %s to %s would cost %.1f ps of worst setup" $name $from $to \
+      [expr { -$loss }]]
+    incr shown
+  }
   return $swapped
 }
 

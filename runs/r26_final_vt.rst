@@ -31,11 +31,13 @@ The ECO's first Vt round, from the extraction of the routed database
     eco apply: 2000 Vt swaps on the routed database, every net keeps its wires
 
 R25's record gives the same routed figures, -165.8 ps after the setup swaps
-and hold -1.5 ps; the later lines were not in its record. Read here:
-the slew swaps to SLVT (166 drivers) took the worst setup slack from
--165.8 to -337.5 ps while the total fell from -32.5 to -5.1 ns; the slew
-step (``eco_slew_vt``) does not read setup after a swap, as the hold step
-does. Which swap did it was not read.
+and hold -1.5 ps; the later lines were not in its record. The -337.5 ps of
+the round's last line is that session's own reading: run R27 applied the
+same swaps with a slew step that takes back any swap that lowers the worst
+setup slack (none was taken back), and the rerouting round's fresh session
+read the database that the Vt round wrote at -165.8 ps (TNS -1.35 ns). The
+drop comes after the hold step, whose 14 swaps were all taken back; why
+that session's reading fell was not read.
 
 The rerouting rounds and the final Vt round had not ended when the run
 was stopped at the end of the working time; the run has no final database,
@@ -45,5 +47,4 @@ not yet measured.
 Left open
 ---------
 
-Everything of R25's sign-off. Next: the slew step of the Vt round to take
-back a swap that costs setup, then this ECO to its end and sign-off.
+Everything of R25's sign-off; run R27 takes the ECO to its end.
