@@ -218,7 +218,7 @@ proc eco_round_vt { round input iterations } {
   repair_timing -setup -verbose -setup_margin [eco_env ECO_SETUP_MARGIN 5] -sequence vt_swap \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_size_down -skip_last_gasp \
     -skip_buffer_removal -max_iterations $iterations -repair_tns 100
-  puts [format "eco: round %d after the setup Vt swaps setup %.1f ps, hold %.1f ps" $round \
+  puts [format "eco: round %s after the setup Vt swaps setup %.1f ps, hold %.1f ps" $round \
     [worst_slack -max] [worst_slack -min]]
   set slew_swapped [eco_slew_vt]
   puts "eco: round $round hold Vt swaps: [eco_hold_vt $slew_swapped]"

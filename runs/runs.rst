@@ -358,8 +358,8 @@ estimates.
    * - R26
      - ``872afb2`` from synthesis, 12 threads (R25's flow to the route; the ECO with a final Vt round and hold buffers)
      - ECO's first rerouting round; stopped, no final database and no sign-off
-     - -212.3 routed before the ECO; -337.5 after the first Vt round's slew swaps (as R25)
-     - -5.129 (the ECO's reading)
+     - -212.3 routed before the ECO; -165.8 after the first Vt round (read afresh in R27; its own session read -337.5 after the hold step)
+     - -5.129 (the Vt session's own reading)
      - -1.5 (the ECO's reading, as R25)
      - none (global route, as R25)
      - 33,369 after the first pass (as R25)
