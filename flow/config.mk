@@ -281,6 +281,8 @@ export ECO_REDRIVE_INVERTER_PS = 15
 # speeds the load.
 export ECO_RR_DETOUR = 1
 export ECO_DETOUR_SETUP_FLOOR = 5
+# From rerouting round ECO_DETOUR_NO_FLOOR_ROUND on (0: never) the floor is dropped (eco_reroute.tcl).
+export ECO_DETOUR_NO_FLOOR_ROUND = 0
 # Detoured nets: a load over the slew limit whose routed path is at least ECO_DETOUR_MIN_UM and
 # ECO_DETOUR_RATIO times the pins' distance takes a buffer every ECO_DETOUR_SEGMENT_UM along the
 # path. On R14's routed database 405 of the 466 pins over the limit lay on such paths.
@@ -303,13 +305,14 @@ export ECO_DETOUR_BUFFER = BUFx4f_ASAP7_75t_SL
 # ECO_RR_ROUNDS rerouting rounds, each from an extraction of the last one's route (see eco.tcl);
 # the first round reads the nets that it changes without wires, so its own figures are optimistic.
 # A later round stops the stage where its input meets every timing and slew limit already.
-export ECO_RR_ROUNDS = 2
+export ECO_RR_ROUNDS = 3
 # With ECO_RR_HOLD = 1 each rerouting round gives hold misses short of ECO_HOLD_MARGIN hold buffers
-# (eco_reroute.tcl); with ECO_RR_SIZE = 1 it sizes up the cells of short setup paths, with no
-# buffer. With ECO_FINAL_VT = 1 a last Vt round follows the rerouting rounds, on an extraction of
-# the last one's route (eco_vt_final.tcl), with at most ECO_FINAL_VT_ITERATIONS setup moves.
+# (eco_reroute.tcl); with ECO_RR_SIZE = N above 0 rounds N and later size up the cells of short
+# setup paths, with no buffer. With ECO_FINAL_VT = 1 a last Vt round follows the rerouting rounds,
+# on an extraction of the last one's route (eco_vt_final.tcl), with at most ECO_FINAL_VT_ITERATIONS
+# setup moves.
 export ECO_RR_HOLD = 1
-export ECO_RR_SIZE = 0
+export ECO_RR_SIZE = 3
 export ECO_FINAL_VT = 1
 export ECO_FINAL_VT_ITERATIONS = 1000
 export ECO_RR_SLEW_MARGIN_PS = 4

@@ -188,24 +188,34 @@ if { [eco_env ECO_RR_REPAIR 1] } {
   # With ECO_RR_DETOUR = 1 the detoured nets over the slew limit still take their buffers along
   # the routed path, with no repair after them.
   if { [eco_env ECO_RR_DETOUR 0] } {
+    # ECO_DETOUR_SETUP_FLOOR spares loads short of setup the delay of a buffer; from round
+    # ECO_DETOUR_NO_FLOOR_ROUND on (above 0) every load over the slew limit takes its buffers, and
+    # the round's sizing and the final Vt round repair the setup that they cost. In run R28 the
+    # third round left 45 of the 52 pins over its 96 ps aim for the floor alone, among them
+    # _146668_/A at 265 ps behind 29 fF of wire for pins 31 um apart.
+    set floor [eco_env ECO_DETOUR_SETUP_FLOOR 30]
+    if { [eco_env ECO_DETOUR_NO_FLOOR_ROUND 0] > 0 && [eco_env ECO_RR_ROUND 1] >= [eco_env ECO_DETOUR_NO_FLOOR_ROUND 0] } {
+      set floor -1e9
+      puts "eco: round rr buffers every load over the slew limit, with no setup floor"
+    }
     detour_buffer detour_wire_graph $::env(REPORTS_DIR)/6_0_eco_[eco_env ECO_RR_TAG rr]_slew.rpt [eco_env ECO_DETOUR_MIN_UM 80] \
       [eco_env ECO_DETOUR_RATIO 1.5] [eco_env ECO_DETOUR_SEGMENT_UM 60] [eco_env ECO_DETOUR_BUFFER BUFx4f_ASAP7_75t_L] \
-      eco_detour [eco_env ECO_DETOUR_SETUP_FLOOR 30]
+      eco_detour $floor
     # With ECO_RR_LONG_MIN_UM above 0, loads still over the slew limit whose routed path is at
     # least that long take buffers along it too, detoured or not (in run R20 this round left six
     # such pins, on paths under its detour bounds)
     if { [eco_env ECO_RR_LONG_MIN_UM 0] > 0 } {
       detour_buffer detour_wire_graph $::env(REPORTS_DIR)/6_0_eco_[eco_env ECO_RR_TAG rr]_slew_long.rpt \
         [eco_env ECO_RR_LONG_MIN_UM 0] 0 [eco_env ECO_RR_LONG_SEGMENT_UM 25] \
-        [eco_env ECO_DETOUR_BUFFER BUFx4f_ASAP7_75t_L] eco_long [eco_env ECO_DETOUR_SETUP_FLOOR 30]
+        [eco_env ECO_DETOUR_BUFFER BUFx4f_ASAP7_75t_L] eco_long $floor
     }
     eco_figures rr_after_detour
   }
-  # With ECO_RR_SIZE = 1 the cells of setup paths short of ECO_SETUP_MARGIN are sized up or swapped
-  # in Vt, with no buffer: a resized cell keeps its nets, which are routed again. On run R25's
-  # sign-off extraction the worst setup paths ran through BUFx3 repeaters and AND4x1 and OR2x2
-  # gates, at RVT and LVT, on paths of up to 400 um.
-  if { [eco_env ECO_RR_SIZE 0] } {
+  # With ECO_RR_SIZE = N above 0, rounds N and later size up or swap in Vt the cells of setup paths
+  # short of ECO_SETUP_MARGIN, with no buffer: a resized cell keeps its nets, which are routed
+  # again. On run R25's sign-off extraction the worst setup paths ran through BUFx3 repeaters and
+  # AND4x1 and OR2x2 gates, at RVT and LVT, on paths of up to 400 um.
+  if { [eco_env ECO_RR_SIZE 0] > 0 && [eco_env ECO_RR_ROUND 1] >= [eco_env ECO_RR_SIZE 0] } {
     repair_timing -setup -verbose -setup_margin [eco_env ECO_SETUP_MARGIN 5] -sequence "sizeup,vt_swap" \
       -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
       -max_iterations [eco_env ECO_SIZE_ITERATIONS 100] -repair_tns 100
