@@ -366,3 +366,14 @@ estimates.
      - 128,752
      - not read
      - ``r26_final_vt.rst``
+   * - R27
+     - ``52eb142``, the ECO alone on R26's routed database (R25's layout), 12 threads
+     - GDS; sign-off (``--record`` from ``52eb142``): SIGNOFF FAIL (26 passed; failed: slack; open: electrical with 21 / 10 / 7 slew pins at SS / TT / FF)
+     - -23.7 sign-off (7 endpoints); -63.7 before the final Vt round
+     - -0.079 sign-off
+     - +3.3 sign-off (hold met in both modes)
+     - none (R26's global route)
+     - the ECO's two routes: 5,866 and 1,117 markers after the first pass, none at the end; sign-off drc and routing pass
+     - 128,752
+     - 55.24% routed
+     - ``r27_eco_to_end.rst``

@@ -10,68 +10,59 @@ block, `fillet_bcc`, on ASAP7 at 900 MHz with 13 SRAM macros, built to a
 long-life grade (7% aging derate on top of OCV, 100 ps data and 60 ps clock
 transitions, SLVT capped at 25%).
 
-![Routed layout of run R25 (make picture, from the final report's image): supply straps olive over the signal routing of the core](doc/images/routed.png)
+![Routed layout of run R27 (make picture, from the final report's image): supply straps olive over the signal routing of the core](doc/images/routed.png)
 
 **State: not signed off.** The RTL is complete at full size and passes its
-bench (16 of 16 items, twelve runs), coverage and mutant bars.
+bench (16 of 16 items), coverage and mutant bars.
 
-Run R25 is the run of record: the flow of `72f12d7` from synthesis to GDS
-(record [runs/r25_new_layout.rst](runs/r25_new_layout.rst)). Its sign-off
-run (`signoff run --record` from `20b907e`) read SIGNOFF FAIL with 25
-checks passed, among them LVS, DRC beyond a stock block, routing, `rtl`,
-gate simulation, the clocks, power and IR drop. It fails setup at SS
-(-64.6 ps on 136 endpoints), hold at FF (-1.5 ps on 2 endpoints, in both
-modes), data slew (47 / 8 / 7 pins at SS / TT / FF, in both modes) and the
-crossing check on the reset pins' path in shift mode, which the sign-off
-configuration lists from `0b969da` (`signoff run --only crossings` on R25's
-netlist passes 11 of 11). The own layout checks fail on clock slew, core
-skew, the trunk layers and utilization. The table gives R25's figures
-beside those of R24, the last layout of the RTL before the control repairs
-of `2618415` (R17's placement), each from that run's sign-off unless marked.
-
-The flow from `872afb2` on adds to the routed ECO a final Vt round on an
-extraction of the last rerouting round's route and hold buffers in the
-rerouting rounds. Run R26 repeated R25's flow to the detailed route
-(the same synthesis area and 33,369 markers after the first pass); its ECO
-with these steps has not run to its end, so no figure of this page comes
-from it (record [runs/r26_final_vt.rst](runs/r26_final_vt.rst)).
+Run R27 is the run of record: R25's flow from synthesis to the route
+(repeated exactly by run R26 with the flow of `872afb2`) and the routed ECO
+of `52eb142` to GDS (record [runs/r27_eco_to_end.rst](runs/r27_eco_to_end.rst)).
+Its sign-off run (`signoff run --record` from `52eb142`) read SIGNOFF FAIL
+with 26 checks passed, among them LVS, DRC beyond a stock block, routing,
+`rtl`, gate simulation, crossings, the clocks, power and IR drop. It misses
+setup at SS (-23.7 ps on 7 endpoints, TNS -78.8 ps) and data slew (21 / 10
+/ 7 pins at SS / TT / FF, in both modes); hold is met at every corner in
+both modes (worst +3.3 ps). The own layout checks fail on clock slew, core
+skew, the trunk layers and utilization, all four set by the placement and
+the tree. The table gives R27's figures beside those of R24, the last
+layout of the RTL before the control repairs of `2618415` (R17's
+placement), each from that run's sign-off unless marked.
 
 The runs and their records are in [runs/runs.rst](runs/runs.rst). ECO steps
 that the flow no longer runs are in `flow/retired`, whose README names the
 commit at which each runs.
 
-| Target | Specification | R25 (the flow of `72f12d7` from synthesis), sign-off (`--record` from `20b907e`) unless marked | R24 (R21's ECO result and a second rerouting round of `38bbf61`), sign-off (`--record` from `e1ae7a6`) unless marked | Where |
+| Target | Specification | R27 (R25's layout to the route, the ECO of `52eb142`), sign-off (`--record` from `52eb142`) unless marked | R24 (R21's ECO result and a second rerouting round of `38bbf61`), sign-off (`--record` from `e1ae7a6`) unless marked | Where |
 |---|---|---|---|---|
 | Beam cycles, four lanes | at most 536 | 536 | 536 | sign-off bench |
 | Solve cycles, four lanes | under 28,000 | 27,571 | 27,571 | sign-off bench |
 | Diagonal read to first scaled element | at most 20 cycles | 19 (RTL of `2618415`) | 19 (`124184d`, RTL unchanged since) | `scripts/rsqrt_latency.py` |
 | Bench items | all pass | 16 of 16 | 14 of 14 | sign-off bench |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 98.7% | 98.6% / 97.3% | sign-off coverage |
-| Mutants, all / control | 85% / 70% | 93.3% / 95% | 93.3% / 95% | sign-off mutants |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 98.7% (R25's sign-off) | 98.6% / 97.3% | sign-off coverage |
+| Mutants, all / control | 85% / 70% | 93.3% / 95% (R25's sign-off) | 93.3% / 95% | sign-off mutants |
 | Cells after synthesis, macros included | planned size as measured | 128,752 | 128,763 | sign-off size |
-| Mean core clock latency at SS | at most 400 ps (tree acceptance) | 402.7 ps sign-off (mean port register arrival) | 432.5 ps sign-off (mean port register arrival; the tree is R15's, three buffers at RVT) | tree stage / sign-off clocks |
+| Mean core clock latency at SS | at most 400 ps (tree acceptance) | 402.7 ps (R25's sign-off; the tree is R25's) | 432.5 ps sign-off (mean port register arrival; the tree is R15's, three buffers at RVT) | tree stage / sign-off clocks |
 | Core register latency at SS, own reading |  | 416.6 to 469.1 ps late (own, routed) | 435.9 to 523.1 ps late (own, routed) | `layout_checks` |
-| Clock pin slew | 60 ps at every pin of both trees, every corner | 44.0 ps sign-off (register clock pins); 73.3 ps at SS on 6 pins (own) | 53.418 ps sign-off (register clock pins); 73.2 ps at SS on 7 first-level buffer inputs (own) | sign-off clocks / `layout_checks` |
-| Port register skew | within the command's bound | 15.7 ps (core), 28.4 ps (sample), func SS | 11.6 ps (core func), 30.9 ps (core shift) | sign-off clocks |
-| Core skew at SS with derates, setup / hold | 80 ps | 85.12 / 84.82 ps (own) | 105.98 / 117.34 ps (own) | `layout_checks` / sign-off clocks |
-| Core reset pin bound, func SS | 0 | not read for R25 | core_rst_n +26.5 ps, smp_rst_n +21.1 ps | sign-off slack |
-| Setup, func SS / TT / FF | 0 | -64.6 ps (136 endpoints, TNS -3.38 ns) / +66.9 / +90.5 ps (estimate: typical-only SRAM views) | -4.4 ps (6 endpoints, TNS -17.2 ps) / +68.3 / +91.5 ps (estimate: typical-only SRAM views) | sign-off slack |
-| Hold, func SS / TT / FF | 0 | +19.2 / +9.4 / -1.5 ps (2 endpoints at FF) | +17.1 / +8.8 / +1.1 ps | sign-off slack |
-| Setup / hold, shift, worst corner | 0 | setup +451.5 / +666.9 / +783.4 (`scan_en` timed), hold +19.2 / +9.4 / -1.5 ps (SS / TT / FF) | setup +474.3 / +686.6 / +803.6, hold +17.1 / +8.8 / +1.1 ps (SS / TT / FF) | sign-off slack |
-| Data slew at SS / TT / FF | 100 ps | 47 / 8 / 7 pins over, worst 267.1 ps; the same in shift; every port buffered | 1 / 0 / 0 pins over, worst 101.1 ps; every port buffered | sign-off electrical |
-| Static IR drop at SS (estimate: typical-only SRAM models) | 2% | 1.80% | 1.7997% (VSS 1.5924%) | sign-off ir |
+| Clock pin slew | 60 ps at every pin of both trees, every corner | 73.3 ps at SS on 6 pins (own); sign-off clocks pass | 53.418 ps sign-off (register clock pins); 73.2 ps at SS on 7 first-level buffer inputs (own) | sign-off clocks / `layout_checks` |
+| Core skew at SS with derates, setup / hold | 80 ps | 85.13 / 84.81 ps (own) | 105.98 / 117.34 ps (own) | `layout_checks` / sign-off clocks |
+| Core reset pin bound, func SS | 0 | core_rst_n +58.7 ps, smp_rst_n +19.6 ps | core_rst_n +26.5 ps, smp_rst_n +21.1 ps | sign-off slack |
+| Setup, func SS | 0 | -23.7 ps (7 endpoints, TNS -78.8 ps) | -4.4 ps (6 endpoints, TNS -17.2 ps) | sign-off slack |
+| Hold, func and shift, every corner | 0 | met, worst +3.3 ps | met, worst +1.1 ps (FF) | sign-off slack |
+| Data slew at SS / TT / FF | 100 ps | 21 / 10 / 7 pins over, worst 265.3 ps; the same in shift; every port buffered | 1 / 0 / 0 pins over, worst 101.1 ps; every port buffered | sign-off electrical |
+| Static IR drop at SS (estimate: typical-only SRAM models) | 2% | passes (sign-off ir) | 1.7997% (VSS 1.5924%) | sign-off ir |
 | Supply connections | every cell's supply pins on their nets | pass | pass | sign-off grid |
-| Power at SS (estimate: typical-only SRAM models) |  | 123.0 mW | 122.7 mW | sign-off power |
+| Power at SS (estimate: typical-only SRAM models) |  | 123 mW | 122.7 mW | sign-off power |
 | Global routing overflow | none | none | none (R17's global route) | flow log |
 | Router markers | none | 33,369 after the first pass, none at the end; the ECO's two routes: none at the end (flow log); sign-off routing passes | R17's route; the ECO's two rounds: 0 at the end of each (flow log); sign-off routing passes | router log / sign-off routing |
 | DRC beyond a stock block | none | none | none | sign-off drc |
 | LVS | clean | pass | pass | sign-off lvs |
 | Antennas | none | N/A: no antenna rules for this kit | N/A: no antenna rules for this kit | sign-off antenna |
-| RTL against the layout | pass | pass (525 of 55,280 compare points rest on random cycles) | pass (17571 of 18096 registers' next states proved equal to the RTL) | sign-off rtl |
-| Equivalence, gate simulation, crossings, structure | pass | pass, but crossings: the reset pins in shift mode unlisted at `20b907e`; listed at `0b969da`, where `--only crossings` passes 11 of 11 | pass | sign-off |
+| RTL against the layout | pass | pass | pass (17571 of 18096 registers' next states proved equal to the RTL) | sign-off rtl |
+| Equivalence, gate simulation, crossings, structure | pass | pass (crossings 11 of 11) | pass | sign-off |
 | Scan shift, four-state | pass | pass (8 chains, 17,807 flops) / pass, on the RTL | pass (8 chains, 17,807 flops) / pass, on the RTL | own checks |
-| SLVT share | at most 25% | 3.75% (own) | 3.39% (own) | `layout_checks` |
-| Utilization, routed | at most 53% | 55.23% (own) | 54.87% (own) | `layout_checks` |
+| SLVT share | at most 25% | 3.87% (own) | 3.39% (own) | `layout_checks` |
+| Utilization, routed | at most 53% | 55.24% (own) | 54.87% (own) | `layout_checks` |
 | Clock trunk layers | M6 and M7 only | 561 um of core trunk wire off M6 and M7 (own) | 704 um of core trunk wire off M6 and M7 (own) | `layout_checks` |
 | Hand-off views | from a signed-off layout | not made (no signed-off layout) | not made (no signed-off layout) | `make views` |
 
@@ -79,51 +70,55 @@ Closed: the specification and reference model, the schedule proofs, the
 full-size RTL at four lanes with the repairs of `2618415`, the bench with
 the cycle goals, coverage and mutants (three survivors left), the
 constraints in both modes with every exception reasoned (`scan_en` timed in
-shift mode), scan stitching, the floorplan, taps, macros and power grid,
-the clock structure (one gating level, local leaf gates, no delay chains, a
-spine of equal branches above them), a global route without overflow,
-detailed routing to no markers, DRC beyond a stock block and LVS, a buffer
-at every port, every cell's supply pins on their nets, IR drop under 2%,
-the hand-off view scripts with their read-back, and the integration notes.
+shift mode, the reset pins' crossing listed), scan stitching, the
+floorplan, taps, macros and power grid, the clock structure (one gating
+level, local leaf gates, no delay chains, a spine of equal branches above
+them), a global route without overflow, detailed routing to no markers,
+DRC beyond a stock block and LVS, hold at every corner in both modes, a
+buffer at every port, every cell's supply pins on their nets, IR drop under
+2%, the hand-off view scripts with their read-back, and the integration
+notes.
 
-Open, each in `signoff/pending` with its figure (run R25 unless named):
-setup at SS (-64.6 ps on 136 endpoints), hold at FF (-1.5 ps on two
-endpoints into the beam memory, in func and shift; hold met in R24), data
-slew (47 / 8 / 7 pins at SS / TT / FF in both modes), clock slew (73.3 ps
-on 6 pins, own check), core skew (85.12 / 84.82 ps against 80, own check),
-the trunk layers (561 um of core clock wire off M6 and M7, own check),
-routed utilization (55.23% against 53%), views of a passing layout, and
-three surviving mutants. The crossing check failed in R25's sign-off on the
-reset pins' path in shift mode; `0b969da` lists it and the crossing check
-alone passes on R25's netlist, but no whole sign-off run has been made
-since. The bench's twelve runs took 42.7 s together in a mutant check on a
-loaded machine (the bench's own bound is 40 s) and 27.5 s in R25's
-sign-off. R25's ECO rounds do not converge: each round's own reading is
-optimistic and the setup repair at global route left 631 endpoints.
-The ECO (`flow/eco.tcl`) runs a Vt round on the routed database, then two
-rerouting rounds (`flow/eco_reroute.tcl`, each route in processes of its own,
-`flow/eco_route.tcl`), the second from an extraction of the first one's
+Open, each in `signoff/pending` with its figure (run R27 unless named):
+setup at SS (-23.7 ps on 7 endpoints, the worst into a clock gate's
+enable), data slew (21 / 10 / 7 pins at SS / TT / FF in both modes; most
+are loads that the ECO leaves unbuffered for their setup slack), clock slew
+(73.3 ps on 6 pins, own check), core skew (85.13 / 84.81 ps against 80, own
+check), the trunk layers (561 um of core clock wire off M6 and M7, own
+check), routed utilization (55.24% against 53%), views of a passing layout,
+and three surviving mutants. Setup, slew and utilization are worse than
+R24's figures, which came from R17's placement; the layout from synthesis
+(R25) placed the design anew, and its global route's setup repair left 631
+endpoints failing. The bench's twelve runs took 60 s together in R27's
+sign-off (the bench's own bound is 40 s; 27.5 s in R25's).
+
+The ECO (`flow/eco.tcl`) runs a Vt round on the routed database, then
+rerouting rounds (`flow/eco_reroute.tcl`, each route in processes of its
+own, `flow/eco_route.tcl`), each from an extraction of the last one's
 route, then a final Vt round on an extraction of the last route
 (`flow/eco_vt_final.tcl`). A rerouting round re-drives loads from nearer
 points of their own buffer trees (`flow/eco_redrive.tcl`), buffers detoured
-and long nets over the slew limit, gives hold misses hold buffers
-(`ECO_RR_HOLD = 1`) and mends the V1 corner pairs (`flow/v1_corner.tcl`);
-its full repair (`ECO_RR_REPAIR`), its sizing (`ECO_RR_SIZE`) and re-driving
-every load along the worst paths (`ECO_REDRIVE_PATHS`, run R23: -74.1 ps in
-the next extraction) are off. The buffers for detoured nets are first placed
-at global route (`flow/grt_detours.tcl`).
+and long nets over the slew limit where the load has at least 5 ps of
+setup slack, gives hold misses hold buffers and mends the V1 corner pairs
+(`flow/v1_corner.tcl`); from `f7d1cef` a third round also sizes up the cells
+of short setup paths (`ECO_RR_SIZE = 3`). Its full repair (`ECO_RR_REPAIR`),
+re-driving every load along the worst paths (`ECO_REDRIVE_PATHS`) and
+buffering without the setup floor (`ECO_DETOUR_NO_FLOOR_ROUND`) are off.
+The buffers for detoured nets are first placed at global route
+(`flow/grt_detours.tcl`).
 Found and not explained: with the SLVT LEF in the database through
 placement, two scan inputs (`u_regs.cfg_noise_floor[11]`,
 `u_regs.cfg_pivot_floor[25]`) come out unconstrained, so the flow adds SLVT
 only at the tree stage; an extraction (`extract_parasitics`) in the session
 that then routes in detail made that route see millions of markers (runs R13
-and R15), so the rerouting round reads its extraction from a file; and
-every detailed route of the ECO on this placement stopped with DRT-1231 on
-the same scan flop pin (`u_lane_array.g_lane[1].u_lane.piv_q[9]$_DFF_P_/SE`,
-a net that the round had not changed), even in R17's, which routed only
-three clock nets again; a new process with that net's wires dropped routes
-it, and from run R21 the first try drops the nets of the pins that earlier
-routes named (`flow/eco_drop_seed.txt`).
+and R15), so the rerouting round reads its extraction from a file; every
+detailed route of the ECO on this placement stopped with DRT-1231 on the
+same scan flop pin (`u_lane_array.g_lane[1].u_lane.piv_q[9]$_DFF_P_/SE`, a
+net that the round had not changed), so the first try drops the nets of the
+pins that earlier routes named (`flow/eco_drop_seed.txt`); and the Vt
+round's own session reads a worse setup slack after its hold step than a
+fresh session reads on the database that it writes (-337.5 against
+-165.8 ps in runs R26 and R27).
 
 ## Tools
 
