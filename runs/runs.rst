@@ -377,3 +377,14 @@ estimates.
      - 128,752
      - 55.24% routed
      - ``r27_eco_to_end.rst``
+   * - R28
+     - ``f7d1cef``, R27's ECO from its second rerouting round: a third round with sizing and the final Vt round, 12 threads
+     - GDS; sign-off (``--record`` from ``0022528``): SIGNOFF FAIL (26 passed; failed: slack, only on the pending row for setup, which it asked to remove; open: electrical with 16 / 8 / 5 slew pins at SS / TT / FF); run of record from here
+     - +5.1 sign-off; -8.7 in the third round's own reading
+     - 0 sign-off
+     - +3.3 sign-off (FF)
+     - none (R26's global route)
+     - the third round's route: 4,122 markers after the first pass, none at the end; sign-off drc and routing pass
+     - 128,752
+     - 55.25% routed
+     - ``r28_sizing_round.rst``

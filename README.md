@@ -10,59 +10,65 @@ block, `fillet_bcc`, on ASAP7 at 900 MHz with 13 SRAM macros, built to a
 long-life grade (7% aging derate on top of OCV, 100 ps data and 60 ps clock
 transitions, SLVT capped at 25%).
 
-![Routed layout of run R27 (make picture, from the final report's image): supply straps olive over the signal routing of the core](doc/images/routed.png)
+![Routed layout of run R28 (make picture, from the final report's image): supply straps olive over the signal routing of the core](doc/images/routed.png)
 
 **State: not signed off.** The RTL is complete at full size and passes its
 bench (16 of 16 items), coverage and mutant bars.
 
-Run R27 is the run of record: R25's flow from synthesis to the route
-(repeated exactly by run R26 with the flow of `872afb2`) and the routed ECO
-of `52eb142` to GDS (record [runs/r27_eco_to_end.rst](runs/r27_eco_to_end.rst)).
-Its sign-off run (`signoff run --record` from `52eb142`) read SIGNOFF FAIL
-with 26 checks passed, among them LVS, DRC beyond a stock block, routing,
-`rtl`, gate simulation, crossings, the clocks, power and IR drop. It misses
-setup at SS (-23.7 ps on 7 endpoints, TNS -78.8 ps) and data slew (21 / 10
-/ 7 pins at SS / TT / FF, in both modes); hold is met at every corner in
-both modes (worst +3.3 ps). The own layout checks fail on clock slew, core
-skew, the trunk layers and utilization, all four set by the placement and
-the tree. The table gives R27's figures beside those of R24, the last
-layout of the RTL before the control repairs of `2618415` (R17's
-placement), each from that run's sign-off unless marked.
+Run R28 is the run of record: R25's flow from synthesis to the route
+(repeated exactly by run R26 with the flow of `872afb2`), then the routed
+ECO of `f7d1cef` to GDS: a Vt round, three rerouting rounds (the third also
+sizes the cells of short setup paths) and a final Vt round (records
+[runs/r27_eco_to_end.rst](runs/r27_eco_to_end.rst) for the first two
+rounds, [runs/r28_sizing_round.rst](runs/r28_sizing_round.rst)).
+Its sign-off run (`signoff run --record` from `0022528`) read SIGNOFF FAIL
+with 26 checks passed, among them LVS, DRC beyond a stock
+block, routing, `rtl`, gate simulation, crossings, the clocks, power and IR
+drop. Setup and hold are met at every corner in both modes (setup +5.1 ps
+at SS, hold +3.3 ps at FF); the slack check failed only on the pending row
+for setup, which it asked to remove, and which this page's commit removes.
+Data slew stays open (16 / 8 / 5 pins at SS / TT / FF, in both modes). The
+own layout checks fail on clock slew, core skew, the trunk layers and
+utilization, all four set by the placement and the tree. The table gives
+R28's figures beside those of R24, the last layout of the RTL before the
+control repairs of `2618415` (R17's placement), each from that run's
+sign-off unless marked.
 
 The runs and their records are in [runs/runs.rst](runs/runs.rst). ECO steps
 that the flow no longer runs are in `flow/retired`, whose README names the
 commit at which each runs.
 
-| Target | Specification | R27 (R25's layout to the route, the ECO of `52eb142`), sign-off (`--record` from `52eb142`) unless marked | R24 (R21's ECO result and a second rerouting round of `38bbf61`), sign-off (`--record` from `e1ae7a6`) unless marked | Where |
+| Target | Specification | R28 (R25's layout to the route, the ECO of `f7d1cef`), sign-off (`--record` from `0022528`) unless marked | R24 (R21's ECO result and a second rerouting round of `38bbf61`), sign-off (`--record` from `e1ae7a6`) unless marked | Where |
 |---|---|---|---|---|
 | Beam cycles, four lanes | at most 536 | 536 | 536 | sign-off bench |
 | Solve cycles, four lanes | under 28,000 | 27,571 | 27,571 | sign-off bench |
 | Diagonal read to first scaled element | at most 20 cycles | 19 (RTL of `2618415`) | 19 (`124184d`, RTL unchanged since) | `scripts/rsqrt_latency.py` |
 | Bench items | all pass | 16 of 16 | 14 of 14 | sign-off bench |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 98.7% (R25's sign-off) | 98.6% / 97.3% | sign-off coverage |
-| Mutants, all / control | 85% / 70% | 93.3% / 95% (R25's sign-off) | 93.3% / 95% | sign-off mutants |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 98.7% (R25's sign-off; passes in R28's, same RTL and bench) | 98.6% / 97.3% | sign-off coverage |
+| Mutants, all / control | 85% / 70% | 93.3% / 95% (R25's sign-off; passes in R28's, same RTL and bench) | 93.3% / 95% | sign-off mutants |
 | Cells after synthesis, macros included | planned size as measured | 128,752 | 128,763 | sign-off size |
 | Mean core clock latency at SS | at most 400 ps (tree acceptance) | 402.7 ps (R25's sign-off; the tree is R25's) | 432.5 ps sign-off (mean port register arrival; the tree is R15's, three buffers at RVT) | tree stage / sign-off clocks |
 | Core register latency at SS, own reading |  | 416.6 to 469.1 ps late (own, routed) | 435.9 to 523.1 ps late (own, routed) | `layout_checks` |
 | Clock pin slew | 60 ps at every pin of both trees, every corner | 73.3 ps at SS on 6 pins (own); sign-off clocks pass | 53.418 ps sign-off (register clock pins); 73.2 ps at SS on 7 first-level buffer inputs (own) | sign-off clocks / `layout_checks` |
-| Core skew at SS with derates, setup / hold | 80 ps | 85.13 / 84.81 ps (own) | 105.98 / 117.34 ps (own) | `layout_checks` / sign-off clocks |
+| Core skew at SS with derates, setup / hold | 80 ps | 85.13 / 84.91 ps (own) | 105.98 / 117.34 ps (own) | `layout_checks` / sign-off clocks |
 | Core reset pin bound, func SS | 0 | core_rst_n +58.7 ps, smp_rst_n +19.6 ps | core_rst_n +26.5 ps, smp_rst_n +21.1 ps | sign-off slack |
-| Setup, func SS | 0 | -23.7 ps (7 endpoints, TNS -78.8 ps) | -4.4 ps (6 endpoints, TNS -17.2 ps) | sign-off slack |
-| Hold, func and shift, every corner | 0 | met, worst +3.3 ps | met, worst +1.1 ps (FF) | sign-off slack |
-| Data slew at SS / TT / FF | 100 ps | 21 / 10 / 7 pins over, worst 265.3 ps; the same in shift; every port buffered | 1 / 0 / 0 pins over, worst 101.1 ps; every port buffered | sign-off electrical |
+| Setup, func SS / TT / FF | 0 | +5.1 / +66.9 / +90.5 ps (estimate: typical-only SRAM views) | -4.4 ps at SS (6 endpoints, TNS -17.2 ps) | sign-off slack |
+| Hold, func and shift, SS / TT / FF | 0 | +21.1 / +12.1 / +3.3 ps | +17.1 / +8.8 / +1.1 ps | sign-off slack |
+| Setup, shift, SS / TT / FF | 0 | +451.5 / +666.9 / +783.4 ps (`scan_en` timed) | +474.3 / +686.6 / +803.6 ps | sign-off slack |
+| Data slew at SS / TT / FF | 100 ps | 16 / 8 / 5 pins over, worst 263.7 ps; the same in shift; every port buffered | 1 / 0 / 0 pins over, worst 101.1 ps; every port buffered | sign-off electrical |
 | Static IR drop at SS (estimate: typical-only SRAM models) | 2% | passes (sign-off ir) | 1.7997% (VSS 1.5924%) | sign-off ir |
 | Supply connections | every cell's supply pins on their nets | pass | pass | sign-off grid |
-| Power at SS (estimate: typical-only SRAM models) |  | 123 mW | 122.7 mW | sign-off power |
+| Power at SS (estimate: typical-only SRAM models) |  | 123.1 mW | 122.7 mW | sign-off power |
 | Global routing overflow | none | none | none (R17's global route) | flow log |
-| Router markers | none | 33,369 after the first pass, none at the end; the ECO's two routes: none at the end (flow log); sign-off routing passes | R17's route; the ECO's two rounds: 0 at the end of each (flow log); sign-off routing passes | router log / sign-off routing |
+| Router markers | none | 33,369 after the first pass, none at the end; the ECO's three routes: none at the end (flow log); sign-off routing passes | R17's route; the ECO's two rounds: 0 at the end of each (flow log); sign-off routing passes | router log / sign-off routing |
 | DRC beyond a stock block | none | none | none | sign-off drc |
 | LVS | clean | pass | pass | sign-off lvs |
 | Antennas | none | N/A: no antenna rules for this kit | N/A: no antenna rules for this kit | sign-off antenna |
 | RTL against the layout | pass | pass | pass (17571 of 18096 registers' next states proved equal to the RTL) | sign-off rtl |
 | Equivalence, gate simulation, crossings, structure | pass | pass (crossings 11 of 11) | pass | sign-off |
 | Scan shift, four-state | pass | pass (8 chains, 17,807 flops) / pass, on the RTL | pass (8 chains, 17,807 flops) / pass, on the RTL | own checks |
-| SLVT share | at most 25% | 3.87% (own) | 3.39% (own) | `layout_checks` |
-| Utilization, routed | at most 53% | 55.24% (own) | 54.87% (own) | `layout_checks` |
+| SLVT share | at most 25% | 4.21% (own) | 3.39% (own) | `layout_checks` |
+| Utilization, routed | at most 53% | 55.25% (own) | 54.87% (own) | `layout_checks` |
 | Clock trunk layers | M6 and M7 only | 561 um of core trunk wire off M6 and M7 (own) | 704 um of core trunk wire off M6 and M7 (own) | `layout_checks` |
 | Hand-off views | from a signed-off layout | not made (no signed-off layout) | not made (no signed-off layout) | `make views` |
 
@@ -74,23 +80,23 @@ shift mode, the reset pins' crossing listed), scan stitching, the
 floorplan, taps, macros and power grid, the clock structure (one gating
 level, local leaf gates, no delay chains, a spine of equal branches above
 them), a global route without overflow, detailed routing to no markers,
-DRC beyond a stock block and LVS, hold at every corner in both modes, a
+DRC beyond a stock block and LVS, setup and hold at every corner in both modes, a
 buffer at every port, every cell's supply pins on their nets, IR drop under
 2%, the hand-off view scripts with their read-back, and the integration
 notes.
 
-Open, each in `signoff/pending` with its figure (run R27 unless named):
-setup at SS (-23.7 ps on 7 endpoints, the worst into a clock gate's
-enable), data slew (21 / 10 / 7 pins at SS / TT / FF in both modes; most
-are loads that the ECO leaves unbuffered for their setup slack), clock slew
-(73.3 ps on 6 pins, own check), core skew (85.13 / 84.81 ps against 80, own
-check), the trunk layers (561 um of core clock wire off M6 and M7, own
-check), routed utilization (55.24% against 53%), views of a passing layout,
-and three surviving mutants. Setup, slew and utilization are worse than
-R24's figures, which came from R17's placement; the layout from synthesis
-(R25) placed the design anew, and its global route's setup repair left 631
-endpoints failing. The bench's twelve runs took 60 s together in R27's
-sign-off (the bench's own bound is 40 s; 27.5 s in R25's).
+Open, each in `signoff/pending` with its figure (run R28 unless named):
+data slew (16 / 8 / 5 pins at SS / TT / FF in both modes; most are loads
+that the ECO leaves unbuffered for their setup slack, and the worst,
+`_146668_/A` at 263.7 ps, sits behind 29.3 fF of wire that an ECO route
+laid for pins 31 um apart), clock slew (73.3 ps on 6 pins, own check), core
+skew (85.13 / 84.91 ps against 80, own check), the trunk layers (561 um of
+core clock wire off M6 and M7, own check), routed utilization (55.25%
+against 53%), views of a passing layout, and three surviving mutants. Data
+slew and utilization are worse than R24's figures, which came from R17's
+placement; the layout from synthesis (R25) placed the design anew. The
+bench's twelve runs took 64 s together in R28's sign-off, beside its other jobs (the
+bench's own bound is 40 s).
 
 The ECO (`flow/eco.tcl`) runs a Vt round on the routed database, then
 rerouting rounds (`flow/eco_reroute.tcl`, each route in processes of its
@@ -100,8 +106,8 @@ route, then a final Vt round on an extraction of the last route
 points of their own buffer trees (`flow/eco_redrive.tcl`), buffers detoured
 and long nets over the slew limit where the load has at least 5 ps of
 setup slack, gives hold misses hold buffers and mends the V1 corner pairs
-(`flow/v1_corner.tcl`); from `f7d1cef` a third round also sizes up the cells
-of short setup paths (`ECO_RR_SIZE = 3`). Its full repair (`ECO_RR_REPAIR`),
+(`flow/v1_corner.tcl`); the third round also sizes up the cells of short
+setup paths (`ECO_RR_SIZE = 3`). Its full repair (`ECO_RR_REPAIR`),
 re-driving every load along the worst paths (`ECO_REDRIVE_PATHS`) and
 buffering without the setup floor (`ECO_DETOUR_NO_FLOOR_ROUND`) are off.
 The buffers for detoured nets are first placed at global route
