@@ -1580,6 +1580,8 @@ module fillet_bcc_tb;
     int spaced_lead;
     int close_lead;
     realtime take_time;
+    longint take_cycle;
+    int held_cycles;
     if (3.0 * core_period + 4.0 * SMP_PERIOD <= 512.0 * SMP_PERIOD) begin
       fail($sformatf("a core clock of %.3f ns takes every record within a dwell, so no overrun can occur", core_period));
       return;
@@ -1635,6 +1637,50 @@ module fillet_bcc_tb;
     check_eq(value, 64'h80C, "spaced dwells: STATUS after the sweep");
     reg_rd(R_SWEEP_INFO, value);
     check_eq(value, sweep_info(64), "spaced dwells: SWEEP_INFO");
+
+    // Abort while a kept beam waits for the lanes. With the core clock below
+    // its rating a beam takes far longer than a dwell, so the record of dwell 1
+    // is weighted while beam 0 still accumulates (536 cycles) and waits for the
+    // lanes (a record behind it would be dropped with overrun, Specification,
+    // Interface, Registers). Dwell 0 follows the bank clear of
+    // start sweep (256 cycles), which would hold beam 0 back as well. The abort
+    // ends the sweep with the waiting beam unused; the next start sweep clears
+    // the Gram banks and the projection memory, and a sweep aborted before it
+    // takes a record, after the clear and a beam's time, must leave them clear
+    // (Specification, Interface, Sweep).
+    own_beam(0, 8000, -6000, 0, 0);
+    own_beam(1, -7000, 5000, 0, 0);
+    start_sweep(64);
+    repeat (300) @(negedge core_clk);
+    start_stream(0, 1, spaced_lead);
+    wait_stream();
+    start_stream(1, 1, spaced_lead);
+    value = 0;
+    take_cycle = core_cycle;
+    while (value[8:0] == 0 && core_cycle - take_cycle < 3000) reg_rd(R_SWEEP_INFO, value);
+    if (value[8:0] == 0) fail("held beam: record of dwell 0 not taken");
+    take_cycle = core_cycle;
+    wait_stream();
+    while (value[24:16] < 9'd2 && core_cycle - take_cycle < 400) reg_rd(R_SWEEP_INFO, value);
+    if (!ex_keep[0] || !ex_keep[1]) fail("held beam: the bench's record model does not keep both beams");
+    check_eq(value, sweep_info(2), "held beam: SWEEP_INFO with both beams weighted");
+    held_cycles = int'(core_cycle - take_cycle);
+    if (held_cycles > 450) fail($sformatf("held beam: abort %0d cycles after record 0 was seen taken, beam 0 may have ended", held_cycles));
+    abort_check(64'h880, "abort with beam 1 waiting for the lanes");
+    note($sformatf("abort %0d cycles after record 0 was seen taken, with beam 1 weighted", held_cycles));
+    start_sweep(64);
+    repeat (900) @(negedge core_clk);
+    abort_check(64'h880, "sweep after an abort with a waiting beam");
+    for (int k = 0; k < 32; k++) burst_addr[k] = 16'({k[4:2], k[1:0], 6'h00});
+    read_burst(OP_GRAM_RD, 32, "held beam: GRAM_RD");
+    for (int k = 0; k < 32; k++) begin
+      if (burst_data[k] !== 64'd0) fail($sformatf("sweep after an abort with a waiting beam: GRAM_RD bank %0d word %0d reads %h, expected 0 (no record taken since the banks were cleared)", k / 4, 64 * (k % 4), burst_data[k]));
+    end
+    for (int m = 0; m < 16; m++) burst_addr[m] = 16'(4 * m);
+    read_burst(OP_SOL_RD, 16, "held beam: SOL_RD");
+    for (int m = 0; m < 16; m++) begin
+      if (burst_data[m] !== 64'd0) fail($sformatf("sweep after an abort with a waiting beam: SOL_RD %0d reads %h, expected 0 (no record taken since the projection memory was cleared)", 4 * m, burst_data[m]));
+    end
   endtask
 
   // resets in mid-traffic
@@ -2232,7 +2278,7 @@ module fillet_bcc_tb;
       "sram": limit_ns = 150_000.0;
       "sweep_id": limit_ns = 450_000.0;
       "sweep_wrap": limit_ns = 400_000.0;
-      "overrun": limit_ns = 3_000_000.0;
+      "overrun": limit_ns = 4_000_000.0;
       "workload", "weights": limit_ns = 450_000.0;
       "solve_refusal": limit_ns = 1_000_000.0;
       "drain": limit_ns = 400_000.0;
