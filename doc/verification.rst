@@ -333,28 +333,11 @@ lock,design,bench,mutants``) caught 28 of 30 and 19 of 20, with the beam count
 mutant caught by ``overrun``. Its survivors are the three listed above, and
 every run passed with no mutant on.
 
-A one-line fault outside the sign-off draw, the clear of the waiting-beam
-register when a sweep stops removed from ``bcc_seq``, passed all twelve runs
-of the bench of ``d610ec6`` (seed 1, built with the sign-off's Verilator
-command). A beam waits for the lanes only while they are busy
-with the bank clear or an earlier beam. At 1.111 ns the clear (256 cycles)
-ends before the record of dwell 0 can arrive, and a beam (536 cycles) ends
-within a dwell (938 cycles), so a beam waits for one cycle at most and no run
-at that clock stopped a sweep in it. With the fault, a beam that waits when
-the sweep stops stays in the register, and the next sweep accumulates it
-after its bank clear. The last part of ``overrun`` (core at 500 ns) stops a
-sweep while beam 1 waits behind beam 0 and then reads the banks and the
-projection memory of the next sweep, aborted before any record. A bench
-built with the sign-off's Verilator command passed it on the design and
-failed it with the fault on all 48 words read (Gram words such as
-``0001224000000000``, projection words such as ``ffff07f00000b120``), seed 1
-only. The design waited 107 cycles from record 0 being seen taken to the
-abort. The part adds about 0.86 ms of simulated time: ``overrun`` ran for
-2.88 ms in 12.3 s of wall time on its own, against 2.01 ms in 10.9 s before
-it. The test command (``bash .ci/run``) on a clean clone of ``062e01b``
-passed its ten steps in 74 min; its sign-off function check passed bench
-(the twelve runs took 73 s together, beside the check's other jobs, against
-the bench's 40 s), coverage and mutants with the same three survivors.
+A beam waits for the lanes only while they are busy with the bank clear or
+an earlier beam; at 1.111 ns that lasts one cycle at most, so no run at that
+clock stops a sweep while a beam waits. The last part of ``overrun`` does
+(see its row); with the clear of the waiting-beam register in ``bcc_seq``
+removed, it fails on all 48 words read (seed 1, RTL bench only).
 
 Checks on the netlist and layout
 --------------------------------
