@@ -281,8 +281,12 @@ export ECO_REDRIVE_INVERTER_PS = 15
 # speeds the load.
 export ECO_RR_DETOUR = 1
 export ECO_DETOUR_SETUP_FLOOR = 5
-# From rerouting round ECO_DETOUR_NO_FLOOR_ROUND on (0: never) the floor is dropped (eco_reroute.tcl).
-export ECO_DETOUR_NO_FLOOR_ROUND = 0
+# From rerouting round ECO_DETOUR_NO_FLOOR_ROUND on (0: never) the floor is dropped (eco_reroute.tcl),
+# and that round's sizing and the final Vt round repair the setup that the buffers cost. Round 3
+# reaches setup within 9 ps at its own reading with the floor (run R28: the final Vt round then met
+# setup at +5.1 ps), but leaves 45 of its 52 pins over the aim for the floor alone, among them
+# _146668_/A at 265 ps behind 29 fF of wire for pins 31 um apart; round 4 buffers them all.
+export ECO_DETOUR_NO_FLOOR_ROUND = 4
 # Detoured nets: a load over the slew limit whose routed path is at least ECO_DETOUR_MIN_UM and
 # ECO_DETOUR_RATIO times the pins' distance takes a buffer every ECO_DETOUR_SEGMENT_UM along the
 # path. On R14's routed database 405 of the 466 pins over the limit lay on such paths.
@@ -304,8 +308,9 @@ export ECO_DETOUR_BUFFER = BUFx4f_ASAP7_75t_SL
 # placement named in DRT-1231, whose nets the first route try drops (see eco.tcl).
 # ECO_RR_ROUNDS rerouting rounds, each from an extraction of the last one's route (see eco.tcl);
 # the first round reads the nets that it changes without wires, so its own figures are optimistic.
-# A later round stops the stage where its input meets every timing and slew limit already.
-export ECO_RR_ROUNDS = 3
+# A later round stops the stage where its input meets every timing and slew limit already: round 5
+# runs only where the extraction of round 4's route still reads a setup, hold or slew miss.
+export ECO_RR_ROUNDS = 5
 # With ECO_RR_HOLD = 1 each rerouting round gives hold misses short of ECO_HOLD_MARGIN hold buffers
 # (eco_reroute.tcl); with ECO_RR_SIZE = N above 0 rounds N and later size up the cells of short
 # setup paths, with no buffer. With ECO_FINAL_VT = 1 a last Vt round follows the rerouting rounds,
