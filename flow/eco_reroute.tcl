@@ -24,6 +24,7 @@ source $::env(FLOW_DIR)/eco_lib.tcl
 source $::env(FLOW_DIR)/slvt.tcl
 source $::env(FLOW_DIR)/detour_lib.tcl
 source $::env(FLOW_DIR)/eco_redrive.tcl
+source $::env(FLOW_DIR)/eco_area.tcl
 
 load_design [eco_env ECO_RR_IN 6_1_fill.odb] 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -120,6 +121,11 @@ proc eco_rr_neighbour_nets { before margin } {
 
 set before [eco_snapshot]
 remove_fillers
+# A round that swaps leaf clock gates routes again the clock nets that drive them, which the
+# flow's global route held to the clock range (route_layers.tcl); such a round holds them there too.
+if { [eco_env ECO_ICG_ROUND 0] > 0 && [eco_env ECO_RR_ROUND 1] >= [eco_env ECO_ICG_ROUND 0] } {
+  set_routing_layers -signal M2-M7 -clock $::env(CLOCK_ROUTE_LAYERS)
+}
 global_route -start_incremental -allow_congestion
 # The stages of the flow bar DONT_USE_CELLS themselves (the platform's weak x1p and xp cells among
 # them); this process did not, and in run R16 the repair here put twelve HB1xp67 cells on the
@@ -148,6 +154,21 @@ if { $slew_target < $slew_limit } {
   set_max_transition $slew_target [current_design]
   puts "eco: round rr aims at a data slew of $slew_target ps (limit $slew_limit ps):\
     [sta::max_slew_violation_count] pins over it"
+}
+
+# With ECO_ICG_ROUND above 0, rounds from that one on give the leaf clock gates of small clusters
+# the smaller ECO_ICG_CELL where that keeps the clock slew, setup, hold and data slew (eco_area.tcl)
+if { [eco_env ECO_ICG_ROUND 0] > 0 && [eco_env ECO_RR_ROUND 1] >= [eco_env ECO_ICG_ROUND 0] } {
+  eco_icg_downsize [eco_env ECO_ICG_FROM ICGx8DC_ASAP7_75t_SL] [eco_env ECO_ICG_CELL ICGx5_ASAP7_75t_SL] \
+    [eco_env ECO_ICG_CLOCK_SLEW_PS 60] [eco_env ECO_SETUP_MARGIN 5] [eco_env ECO_HOLD_MARGIN 3] \
+    $::env(REPORTS_DIR)/6_0_eco_[eco_env ECO_RR_TAG rr]_icg.rpt
+  eco_figures rr_after_icg
+}
+# With ECO_HOLD_TRIM_ROUND above 0, rounds from that one on remove the hold buffers whose paths
+# keep ECO_HOLD_TRIM_PS of hold slack without them (eco_area.tcl)
+if { [eco_env ECO_HOLD_TRIM_ROUND 0] > 0 && [eco_env ECO_RR_ROUND 1] >= [eco_env ECO_HOLD_TRIM_ROUND 0] } {
+  eco_hold_trim [eco_env ECO_HOLD_TRIM_PS 8] $::env(REPORTS_DIR)/6_0_eco_[eco_env ECO_RR_TAG rr]_hold_trim.rpt
+  eco_figures rr_after_hold_trim
 }
 
 # Loads re-driven from a nearer point of their own repeater tree (eco_redrive.tcl): the setup
