@@ -388,3 +388,14 @@ estimates.
      - 128,752
      - 55.25% routed
      - ``r28_sizing_round.rst``
+   * - R29
+     - ``78e3089`` from synthesis, 12 threads, ``ECO_RR_ROUNDS=3`` on make's command line
+     - the ECO through the third rerouting round and the final Vt round; no GDS, no sign-off
+     - +5.1 in the final Vt round's own reading (as R28)
+     - 0 (the final Vt round's reading)
+     - +3.3 (the final Vt round's reading)
+     - none (global route, as R25)
+     - 33,369 after the first pass, none at the end; the third round's route: 4,122 after the first pass, none at the end
+     - 128,752
+     - not read
+     - ``r29_rebuild.rst``

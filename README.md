@@ -34,6 +34,13 @@ R28's figures beside those of R24, the last layout of the RTL before the
 control repairs of `2618415` (R17's placement), each from that run's
 sign-off unless marked.
 
+R28 is the last finished layout; its ECO is that of `f7d1cef`. The flow in
+the tree from `311af8f` on (a fourth rerouting round whose detour buffers
+take every load over the slew aim, and a fifth where needed) has made no
+finished layout yet: run R29 rebuilt the layout from synthesis with it and
+stopped after the third round and the final Vt round, whose figures repeat
+R28's ([runs/r29_rebuild.rst](runs/r29_rebuild.rst)).
+
 The runs and their records are in [runs/runs.rst](runs/runs.rst). ECO steps
 that the flow no longer runs are in `flow/retired`, whose README names the
 commit at which each runs.
@@ -107,9 +114,12 @@ points of their own buffer trees (`flow/eco_redrive.tcl`), buffers detoured
 and long nets over the slew limit where the load has at least 5 ps of
 setup slack, gives hold misses hold buffers and mends the V1 corner pairs
 (`flow/v1_corner.tcl`); the third round also sizes up the cells of short
-setup paths (`ECO_RR_SIZE = 3`). Its full repair (`ECO_RR_REPAIR`),
-re-driving every load along the worst paths (`ECO_REDRIVE_PATHS`) and
-buffering without the setup floor (`ECO_DETOUR_NO_FLOOR_ROUND`) are off.
+setup paths (`ECO_RR_SIZE = 3`). From the fourth round (`ECO_DETOUR_NO_FLOOR_ROUND = 4`) the detour buffers
+take every load over the slew aim with no setup floor; up to five rounds run
+(`ECO_RR_ROUNDS = 5`), a round after the first changing nothing where its
+input's extraction meets every limit. The area steps of `flow/eco_area.tcl`
+(`ECO_ICG_ROUND`, `ECO_HOLD_TRIM_ROUND`), the full repair (`ECO_RR_REPAIR`)
+and re-driving every load along the worst paths (`ECO_REDRIVE_PATHS`) are off.
 The buffers for detoured nets are first placed at global route
 (`flow/grt_detours.tcl`).
 Found and not explained: with the SLVT LEF in the database through
